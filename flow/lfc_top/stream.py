@@ -72,17 +72,23 @@ if missing:
 # Copying a block's tree renames each cell that the top already holds, such as a kit cell, with a suffix. The
 # checks know a kit cell by its name, so each such copy is replaced by the top's cell of that name. Vias keep
 # their renamed copies, since each DEF defines its own.
+# Each instance is changed through child_inst, because inst() gives a detached copy as seen from the child, and
+# deleting the copied cell would then take all its instances in the block with it.
 merged = 0
+moved = 0
 for cell in list(layout.each_cell()):
     match = re.fullmatch(r"(.+)\$\d+", cell.name)
     if not match or match.group(1) not in masters or layout.cell(match.group(1)) is None:
         continue
     original = layout.cell(match.group(1)).cell_index()
     for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original
+        parent.child_inst().cell_index = original
+        moved += 1
+    if cell.parent_cells():
+        sys.exit(f"stream: {cell.name} is still placed after its instances were moved to {match.group(1)}")
     layout.delete_cell(cell.cell_index())
     merged += 1
-print(f"stream: {merged} copied cells merged with the top's")
+print(f"stream: {merged} copied cells merged with the top's, {moved} instance arrays moved to them")
 
 # Draw the top's pins in metal too
 # The DEF reader puts them on the platform's pin datatype alone, and the chip's wires end on the metal.
