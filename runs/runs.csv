@@ -80,3 +80,4 @@ lfc_top_signoff_3,lfc_top,route,36.6,0.0,-7.0,0,1334,not recorded,40a7cee,sign-o
 lfc_top_signoff_2,lfc_top,route,-41.0,-2071.0,-92.6,0,2004,not recorded,9654a9f,whole sign-off on route 4 with the H-tree nets renamed in a DEF copy: size design placement bench coverage rtl grid macros corners gatesim pass; ir 10.2% VDD and 5.4% VSS; lvs cell check fails on the mirrored banks; routing and drc had not reported at the end of the session
 lfc_top_lvs_1,lfc_top,route,not run,not run,not run,0,1334,not recorded,a839efc,lvs alone on route 5 streamed with every LEF named in full: the mirrored bank copies now at their places; lfc_bank still not drawn as in its GDS so nothing traced
 ci_2,ci,ci,not run,not run,not run,not run,not run,not recorded,0d7d982,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1100 s (run 1 at 9880e6d failed only the top chain shift, since moved to make signoff)
+lfc_top_lvs_2,lfc_top,route,not run,not run,not run,0,1334,not recorded,65643e8,lvs alone on route 5 streamed with the kit-cell merge fix: lfc_bank now equals its GDS and the cell check passes; traced with 0 opens of 74064 nets and 106 shorts; the named shorts are the router's own Short markers
