@@ -31,7 +31,14 @@ proc save_round {} {
     puts "eco: wrote $::env(BLOCK_DIR)/eco.v and $::env(BLOCK_DIR)/views/$design.lef"
 }
 
-load_parasitics $::env(ECO_SPEF_DIR)
+# Keep the routed top as it is where it cannot be timed
+# The flow's extraction refuses a layout with shorts, and with no sign-off parasitics there is then nothing
+# to repair on.
+if {[catch {load_parasitics $::env(ECO_SPEF_DIR)} message]} {
+    puts "eco: no repair, since the routed top could not be extracted ($message)"
+    save_round
+    exit
+}
 read_sdc $::env(SDC_FUNC)
 puts "eco: timed on [load_parasitics $::env(ECO_SPEF_DIR)]"
 report_stage eco_start

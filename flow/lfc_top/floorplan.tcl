@@ -244,7 +244,16 @@ foreach cluster {0 1 2 3} edge {top top bottom bottom} side {west east west east
 }
 set_io_pin_constraint -pin_names [port_names snp*] -region right:$arm_span
 set_io_pin_constraint -pin_names [port_names {reg_* scan_* clk rst_n}] -region left:$arm_span
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Keep the pins on M5 off the supply straps
+# The power grid's M5 straps run out to the north and south edges, 0.12 um wide at 0.3 and 0.492 um in every
+# 5.4 um, and pins placed on them were shorted (routing run 5).
+set strap_gaps {}
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    foreach edge {top bottom} {
+        lappend strap_gaps -exclude $edge:[format %.3f [expr {$x + 0.15}]]-[format %.3f [expr {$x + 0.65}]]
+    }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} {*}$strap_gaps
 
 # Set the routing layers
 # The partitions block M1 to M5, so over them the top routes on M6 and M7 only. M1 is left to pin access.

@@ -17,12 +17,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the mesh and the rails of the cross
 # M8 and M9 carry the supply over the whole die and are the top's supply pins. Rows exist only in the
 # cross and the edge channels, so M1 and M2 rails and the M5 straps that join them lie there alone.
+# M9 takes two thirds of its layer in straps of its widest 2 um, at the 1 um spacing that straps of the
+# die's length need, since about 480 mA spread through it and it has the sheet resistance of M5. With M9
+# as sparse as M8, the drop was 10% of the supply (routing run 4).
+# M8 stays sparse. Each stack from M5 to M8 closes the M6 and M7 tracks that it crosses, and an M8 mesh as
+# dense as M9 left 7,000 faults in the vertical arm (routing run 6).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -40,10 +45,11 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 # Each macro's supply is a set of M4 strips across its width. Wide M5 fingers every 2.16 um give each strip
 # at least twelve cuts, where the top's 5.4 um strap pitch alone would feed it through two or three. The
 # fingers stay few because each one is stacked up to M8, and a denser comb walled off M6 and M7 over the
-# macro, where the buses along the vertical arm must cross.
+# macro, where the buses along the vertical arm must cross. The first finger stands 0.58 um inside the pin
+# edge: at 0.1 um it closed the pins to V4 from above, and the router left 480 faults along each pin edge.
 define_pdn_grid -name descriptor_macros -macro -cells $macro_master -voltage_domains CORE \
     -halo [list $macro_halo 0.27 $macro_halo 0.27] -grid_over_boundary
-add_pdn_stripe -grid descriptor_macros -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid descriptor_macros -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.78
 add_pdn_connect -grid descriptor_macros -layers {M4 M5}
 add_pdn_connect -grid descriptor_macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 

@@ -32,6 +32,62 @@ read_sdc $::env(SDC_FUNC)
 
 # Buffer the ports that the repairs left facing logic
 buffer_logic_ports $port_buffer $clock_pin
+
+# Buffer the reset pin
+# rst_n meets only the synchronizer's first flop, which the port rule above takes for a buffer, and no hold
+# repair reaches it, since its hold check is dropped.
+set reset_net [[[ord::get_db_block] findBTerm rst_n] getNet]
+set reset_buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$reset_net getName]] -buffer_name port_buffer]
+set_dont_touch $reset_buffer
+
+# Split the scan enable's long nets
+# The clock gates' copies hang on leaves of the enable's tree that reach up to 200 um, and on routing run 5
+# those pins slewed to 597 ps at sign-off, where the placement's estimate had met the limit. Each net of the
+# tree whose pins spread over more than 100 um gets a buffer for each run of loads within 40 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend scan_nets $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+set split_buffers 0
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+foreach net $scan_nets {
+    set loads {}
+    set box [$net getTermBBox]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y [$iterm getName /]]
+        }
+    }
+    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    if {[llength $loads] < 2 || ($width <= 100 && $height <= 100)} continue
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set group {}
+    foreach load [concat [lsort -integer -index $axis $loads] [list {}]] {
+        if {[llength $group] && ([llength $load] == 0 || [llength $group] == 24 ||
+            [lindex $load $axis] - [lindex $group 0 $axis] > 40 * $dbu)} {
+            set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 0 }]] / double([llength $group] * $dbu)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / double([llength $group] * $dbu)}]
+            insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins [lmap member $group { lindex $member 2 }]] \
+                -location [list $x $y] -buffer_name scan_enable
+            incr split_buffers
+            set group {}
+        }
+        if {[llength $load]} { lappend group $load }
+    }
+}
+puts "route: [llength $scan_nets] scan enable nets, $split_buffers buffers added on the long ones"
 detailed_placement
 check_placement -verbose
 file delete $report_dir/route_congestion.rpt
@@ -73,6 +129,14 @@ puts "route: $drc_count router violations"
 save_stage route
 write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $::env(BLOCK_DIR)/route.v
 puts "route: wrote $::env(BLOCK_DIR)/route.v"
+
+# Stop where the router left shorts
+# The extraction refuses a layout with shorts, so such a top is saved untimed here, and sign-off's own
+# extraction of the routed top is then the only timing on its wires.
+if {$drc_count > 0} {
+    puts "route: not timed on extracted wires, since the router left $drc_count violations"
+    exit
+}
 
 # Time the routed top on extracted wires
 # The constraints are read between two extractions, so that the port budgets count from the mean arrival on

@@ -34,6 +34,13 @@ set pin_reach 100.0
 set delivery_reach 40.0
 set stage_width 7.0
 
+# Power grid
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
+set mesh_offset 2.6
+set strap_pitch 5.4
+
 # Placement
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}

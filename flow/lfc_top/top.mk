@@ -69,6 +69,10 @@ $(TOP_DIR)/%.sum: FORCE
 	@echo "$(top_layout_env)" | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(TOP) $* changed"; fi
 
+# Run the top's stages at eight threads
+# A stage gives the same result each time only at a fixed thread count. The bank keeps the general count.
+TOP_THREADS ?= 8
+$(TOP_DIR)/%.odb: TOOL_THREADS = $(TOP_THREADS)
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sum
 	@echo "flow: $(TOP) $*"
 	@export $(top_layout_env); $(call run_layout,$(TOP_DIR)/$*.log,$(top_script.$*))
