@@ -9,16 +9,17 @@ export BUILD
 LOG_DIR=$BUILD/signoff_run
 mkdir -p "$LOG_DIR"
 rm -f "$LOG_DIR"/*.verdict "$BUILD/targets/targets.log"
-CORES=4
+CORES=${SIGNOFF_CORES:-4}
 MAKE_COMMAND=${SIGNOFF_MAKE:-make}
 
 # Layout targets of each level, to GDS and hand-off views
+# The top's own views come in a step of their own, since its sign-off needs only the routed top and its GDS.
 BANK_BUILD="bank-route bank-gds bank-handoff"
-TOP_BUILD="top-route top-gds top-handoff"
+TOP_BUILD="top-route top-gds"
 
 usage() {
     echo "usage: scripts/signoff.sh [--clean] [--steps NAME,NAME...]"
-    echo "steps: tools bank_build top_build bank_signoff top_signoff flat_timing targets bank_scan_shift top_scan_shift xcheck"
+    echo "steps: tools bank_build top_build top_handoff bank_signoff top_signoff flat_timing targets bank_scan_shift top_scan_shift xcheck"
 }
 
 clean=0
@@ -121,6 +122,7 @@ fi
 step tools "" check_tools
 step bank_build tools $MAKE_COMMAND $BANK_BUILD
 step top_build bank_build $MAKE_COMMAND $TOP_BUILD
+step top_handoff top_build $MAKE_COMMAND top-handoff
 step bank_signoff bank_build level_signoff signoff/lfc_bank.toml
 step top_signoff top_build level_signoff signoff/lfc_top.toml
 step flat_timing "bank_build top_build" $MAKE_COMMAND -k flat-timing
