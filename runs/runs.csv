@@ -81,3 +81,8 @@ lfc_top_signoff_2,lfc_top,route,-41.0,-2071.0,-92.6,0,2004,not recorded,9654a9f,
 lfc_top_lvs_1,lfc_top,route,not run,not run,not run,0,1334,not recorded,a839efc,lvs alone on route 5 streamed with every LEF named in full: the mirrored bank copies now at their places; lfc_bank still not drawn as in its GDS so nothing traced
 ci_2,ci,ci,not run,not run,not run,not run,not run,not recorded,0d7d982,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1100 s (run 1 at 9880e6d failed only the top chain shift, since moved to make signoff)
 lfc_top_lvs_2,lfc_top,route,not run,not run,not run,0,1334,not recorded,65643e8,lvs alone on route 5 streamed with the kit-cell merge fix: lfc_bank now equals its GDS and the cell check passes; traced with 0 opens of 74064 nets and 106 shorts; the named shorts are the router's own Short markers
+lfc_top_cts_24,lfc_top,cts,21.2,0.0,14.8,not run,not run,10671,uncommitted,M8 and M9 2 um at 6 um with eight-row stacks; comb finger 0.58 um from the pin edge; rows inset two rows at the north and south edges; registers 367.6 to 469.7 ps; 8461 hold buffers 6.03%
+lfc_top_route_6,lfc_top,route,-8.1,-14.6,-11.7,0,7280,not recorded,uncommitted,on clock run 24; none of the violations at the macros' pin edges or the die edges; all in the vertical arm where the stacks to the dense M8 close about a fifth of M6; not converging (3919 then 7494 to 7280) and stopped
+lfc_top_cts_25,lfc_top,cts,30.2,0.0,-150.5,not run,not run,10075,uncommitted,as 24 with four-row stacks in the cross; hold repair found no room in the rows after 757 buffers; routing run 7 then stopped in detailed placement 39 sites short
+lfc_top_cts_26,lfc_top,cts,-144.8,-1485.8,-126.7,not run,not run,10658,uncommitted,M8 back at 1.6 um every 21.6 um with full stacks and the wide M9 kept; rows still inset; hold repair ran out of room after 1559 buffers; stopped
+lfc_top_cts_27,lfc_top,cts,42.7,0.0,7.7,not run,not run,10726,uncommitted,as 26 with the rows given back and the cluster pins kept off the M5 straps in pin placement; 8774 hold buffers 6.12%
