@@ -27,25 +27,31 @@ foreach name $tap_nets {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the taps"
 
-# Split a list of {x y item} into groups of at most size, halving each along its longer side
-proc split_groups {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
+# Split a list of {x y item} into groups of at most size and span, halving each along its longer side
+proc split_groups {items size span} {
     set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
     set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $items] <= $size && max($width, $height) <= $span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_groups [lrange $sorted $half end] $size $span]
 }
 
 # Split each clock gate into one gate for each group of nearby registers
 # A gate with hundreds of registers drives them through a subtree of about 200 ps, so they would come that long
-# after the ungated registers. An ICGx4 copy drives a group of 24 directly, with no tree behind it. Every copy
-# takes the same enable and test enable, sits in the middle of its group and joins its registers' fence.
+# after the ungated registers. An ICGx8DC copy drives a group of 24 directly, with no tree behind it, in about
+# 24 ps at SS, where an ICGx4 took 42. Every copy takes the same enable and test enable, sits in the middle of
+# its group and joins its registers' fence. Groups also span at most 30 um, because a gate with a few
+# registers far apart gave one copy wires of up to 70 ps to them.
 set gate_group 24
-set gate_master ICGx4_ASAP7_75t_L
+set gate_span [expr {30 * $dbu}]
+set gate_master ICGx8DC_ASAP7_75t_SL
 set copies 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -56,7 +62,7 @@ foreach gate [$block getInsts] {
         if {[$iterm getInst] eq $gate} continue
         lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
     }
-    set groups [split_groups $loads $gate_group]
+    set groups [split_groups $loads $gate_group $gate_span]
     set index 0
     foreach group $groups {
         if {$index == 0} {
@@ -102,37 +108,119 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# Feed the clock gates from a tree of their own
-# A gate clocked at the leaves of the register tree puts its registers a gate and a subtree later than the
-# ungated ones. So each top tap's stub also drives a gate root buffer beside the tap buffer, at the same
-# arrival, and that buffer roots a tree of the clock gates alone, built of large buffers in small clusters,
-# since the gates lie up to 200 um from their tap. The tap buffer roots the tree of the ungated registers.
-set gate_nets {}
-foreach name $taps {
-    set tap [$block findInst $name]
-    set tap_net [[$tap findITerm Y] getNet]
-    lassign [$tap getLocation] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_gates]
-    $buffer setLocation [expr {$x + $dbu}] [expr {$y + round($row_height * $dbu)}]
+# Place a clock buffer with an output net
+# A buffer that lands in a fence joins the fence's group, since the legalizer would push it out.
+proc clock_buffer {name master location} {
+    global block
+    lassign $location x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
-    set gates [odb::dbNet_create $block ${name}_gates_out]
-    $gates setSigType CLOCK
-    [$buffer findITerm Y] connect $gates
-    lappend gate_nets ${name}_gates_out
-    set count 0
-    foreach iterm [$tap_net getITerms] {
-        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            $iterm disconnect
-            $iterm connect $gates
-            incr count
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                $group addInst $buffer
+            }
         }
     }
-    puts "cts: $count clock gates moved from $name to ${name}_gates"
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+# Find the place of the item nearest the middle of a list of {x y item}
+# The middle itself can fall on a partition, from where the legalizer moved buffers up to 50 um away.
+proc centre {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    set x [expr {$sum_x / [llength $items]}]
+    set y [expr {$sum_y / [llength $items]}]
+    set nearest [lindex [lsort -integer -index 2 [lmap item $items {
+        list {*}[lrange $item 0 1] [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    }]] 0]
+    lrange $nearest 0 1
+}
+
+# Sort the clock gates by port channel and nearer tap
+# A gate clocked at the leaves of the register tree puts its registers a gate and a subtree later than the
+# ungated ones, and most gates lie in the port channels north and south of the partitions. Gates in the
+# horizontal arm go on the nearer tap's net, where the tree builder balances them against the ungated
+# registers. A copy stands among its own registers, so some copies of a gate from west of the centre now lie
+# east of it, and on the west tap's net the tree builder delayed every register by 15 ps to match them.
+set arm_south [[[$block findInst u_bank2] getBBox] yMax]
+set arm_north [[[$block findInst u_bank0] getBBox] yMin]
+set channels {}
+set arm_gates {}
+foreach name $taps {
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distances [lmap tap $taps { list $tap [expr {abs($x - [lindex [[$block findInst $tap] getLocation] 0])}] }]
+        set nearest [lindex [lsort -integer -index 1 $distances] 0 0]
+        if {$y >= $arm_north} {
+            dict lappend channels [list $nearest north] [list $x $y $iterm]
+        } elseif {$y < $arm_south} {
+            dict lappend channels [list $nearest south] [list $x $y $iterm]
+        } elseif {$nearest ne $name} {
+            lappend arm_gates [list $iterm [[[$block findInst $nearest] findITerm Y] getNet]]
+        }
+    }
+}
+foreach entry $arm_gates {
+    lassign $entry iterm net
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "cts: [llength $arm_gates] clock gates in the horizontal arm moved to the nearer tap"
+
+# Build a tree of the gates of each channel and tap
+# Each tap's stub also drives a gate root buffer for each channel beside the tap buffer, at the same arrival,
+# which drives one wire over the partitions. Below it, each entry of gate_levels, from the gates up, is a level
+# of buffers over groups of at most that many pins within that span (um). The last takes the whole channel, so
+# that the root drives a single buffer. The tree builder took five to seven levels from its root to the gates
+# here, with single-load repeaters on the way, and put the gated registers 64 ps after the ungated ones.
+set gate_levels {{8 30} {4 60} {100 1000}}
+set gate_buffer BUFx16f_ASAP7_75t_L
+dict for {key items} $channels {
+    lassign $key name channel
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] x y
+    set offset [expr {($channel eq "north" ? 1 : -1) * round($row_height * $dbu)}]
+    set root [clock_buffer ${name}_$channel $gate_buffer [list [expr {$x + $dbu}] [expr {$y + $offset}]]]
+    [$root findITerm A] connect [[$tap findITerm A] getNet]
+    set count [llength $items]
+    set level 0
+    foreach entry $gate_levels {
+        lassign $entry size span
+        set next {}
+        set index 0
+        foreach group [split_groups $items $size [expr {$span * $dbu}]] {
+            set location [centre $group]
+            set buffer [clock_buffer ${name}_${channel}_level${level}_$index $gate_buffer $location]
+            foreach item $group {
+                set iterm [lindex $item 2]
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+                $iterm connect [[$buffer findITerm Y] getNet]
+            }
+            lappend next [list {*}$location [$buffer findITerm A]]
+            incr index
+        }
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 2] connect [[$root findITerm Y] getNet]
+    }
+    puts "cts: $count clock gates in the $channel channel under ${name}_$channel, $level levels deep"
 }
 detailed_placement
-clock_tree_synthesis -clk_nets [get_nets $gate_nets] -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 6 -sink_clustering_max_diameter 30 -max_slew 40
 puts "cts: gate trees built"
 
 # Build the trees on the tap nets
@@ -201,8 +289,9 @@ puts [format "cts: partitions' registers at about %.1f ps, the top's ungated reg
     $target [mean_arrival $ungated] [mean_arrival $gated]]
 
 # Hang each macro on the register tree
-# Each macro gets a buffer of its own at its clock pins, driven from the nearest ungated net that reaches
-# registers, so that it is clocked with them.
+# Each macro gets a buffer of its own at its clock pins, driven from the net one level above the nearest
+# register's leaf net, so that it is clocked with the registers. Hung on the leaf net itself, the buffer put
+# the macros 40 ps after them, the latest of all the top's sinks.
 set leaves {}
 foreach entry $tree_nets {
     set net [lindex $entry 0]
@@ -229,13 +318,16 @@ dict for {macro terms} $pins {
             set parent $net
         }
     }
+    set driver [lindex [lmap iterm [$parent getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set parent [[[$driver getInst] findITerm A] getNet]
     foreach iterm $terms {
         $iterm connect $parent
     }
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap iterm $terms { get_pins [$iterm getName /] }] \
         -location [list [expr {double($px) / $dbu - 2.0}] [expr {double($py) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock
-    puts [format "cts: %s clocked from %s, %.1f um away" [$macro getName] [$parent getName] [expr {double($nearest) / $dbu}]]
+    puts [format "cts: %s clocked from %s, above a register %.1f um away" [$macro getName] [$parent getName] \
+        [expr {double($nearest) / $dbu}]]
 }
 detailed_placement
 
@@ -243,15 +335,20 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk > $report_dir/cts_latency.rpt
 report_clock_skew -clock clk > $report_dir/cts_skew.rpt
-set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
-set low inf
-set high -inf
-foreach pin $registers {
-    set arrival [get_property $pin arrival_max_rise]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
+proc arrival_range {pins} {
+    set low inf
+    set high -inf
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    list $low $high
 }
-puts [format "cts: top registers from %.1f to %.1f ps at SS" $low $high]
+set registers [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
+puts [format "cts: top registers from %.1f to %.1f ps at SS" {*}[arrival_range $registers]]
+set macro_pins [lmap iterm $macro_clocks { get_pins [$iterm getName /] }]
+puts [format "cts: macros' clock pins from %.1f to %.1f ps at SS" {*}[arrival_range $macro_pins]]
 
 # Report the taps at both corners
 # With both corners loaded, the late arrival is the slow corner's and the early one the fast corner's.
