@@ -119,11 +119,14 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BANK_GDS) flow/$(TOP)/stream.py
 	@grep '^stream:' $(TOP_DIR)/stream.log
 
 # Write the hand-off views: abstract, netlist, parasitics and constraints once, Liberty once for each corner
+# TOP_VIEW_SPEF_DIR may name the parasitics folder of a sign-off run on the routed top, whose SPEF then stands
+# in for the flow's extraction.
+TOP_VIEW_SPEF_DIR ?=
 TOP_VIEWS := $(foreach tag,ss tt ff,$(TOP_DIR)/views/$(TOP)_$(tag).lib)
 $(TOP_DIR)/views/$(TOP)_%.lib: $(TOP_DIR)/$(TOP_LAST).odb flow/$(TOP)/views.tcl $(TOP_COMMON)
 	@mkdir -p $(@D)
 	@echo "flow: $(TOP) view $*"
-	@export $(top_layout_env) VIEW_CORNER=$(view_corner.$*) VIEW_STAGE=$(TOP_LAST); \
+	@export $(top_layout_env) VIEW_CORNER=$(view_corner.$*) VIEW_STAGE=$(TOP_LAST) VIEW_SPEF_DIR=$(TOP_VIEW_SPEF_DIR); \
 	  $(call run_layout,$(@D)/$(TOP)_$*.log,flow/$(TOP)/views.tcl)
 
 .PHONY: top-gds top-handoff top-picture
