@@ -161,6 +161,26 @@ its straps on those layers. The partitions route on M1 to M5 and the top's
 signals use up to M7, so the block leaves no layer free for chip signals
 over it.
 
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Straps
+   * - M9 (pins)
+     - 2 um wide every 6 um, VDD and VSS alternating 3 um apart, VSS first at x = 2.6 um
+   * - M8
+     - 1.6 um wide every 21.6 um, stacked to the M5 straps of the cross and the partitions
+   * - M5
+     - 0.12 um wide every 5.4 um in the cross, on the M1 and M2 rails
+
+The drop is computed with the grid fed at a bump map of 16 um pads on a
+21.6 um grid centred on the die, VDD and VSS alternating along rows and
+columns, so that each rail has a pad every 43.2 um along a row. Each pad meets
+the M9 straps of its rail under it along 14.4 um. The chip's package must
+feed the block at these points, or the drop must be computed again with the
+chip's own bump map (``scripts/bump_map.py`` writes the points).
+
 Static IR drop inside the block is held to 2.5% per rail under the
 sustained workload, 0.7% in each partition and 1.8% in the top. The drop
 of the chip's own grid to the block's straps is not part of that figure.

@@ -684,6 +684,16 @@ horizontal arm (the south edge in the partition's own frame). In all four
 orientations that point lies 12 um from the branch buffer, so the four
 partition taps are symmetric.
 
+Below each of the top's two taps, the ungated registers and the macros hang
+on a tree from the tree builder. The clock gates are split into one
+``ICGx8DC`` copy for each group of at most 24 registers within 30 um, and each
+copy drives its group directly. The copies in each port channel hang on a
+tree of their own, built by the clock-tree script from a gate root buffer
+beside the tap: one wire over the partitions, then three levels of
+``BUFx16f`` over groups of at most 4 buffers within 60 um and 8 gates within
+30 um. A gated register then comes about 15 ps after an ungated one, where
+the tree builder's own gate trees put it about 64 ps later.
+
 .. list-table:: Clock targets
    :header-rows: 1
    :widths: 50 25 25

@@ -10,11 +10,11 @@ Causes read on run 5 and run 4
 
 Router violations. 483 of the 1,334 lay within 1 um of the descriptor macros'
 pin edges, on M4, against the macros' supply strips and obstructions. The
-macro comb's first M5 finger stood 0.1 um inside the pin edge, so no pin could
-be reached by a V4 cut from above, and the router wrapped M4 around the pins.
-Another 150 lay along the north and south die edges, where M5 straps running
-out to the edge shorted the cluster pins on M5 (``Short ... cl0_push_data[130]
-net:VSS``).
+macro comb's first M5 finger stood 0.1 um inside the pin edge, over the pins,
+and was taken for the cause. Routing run 10 showed that it was not the whole
+cause (``runs/lfc_top_route_10.rst``). Another 150 lay along the north and
+south die edges, where M5 straps running out to the edge shorted the cluster
+pins on M5 (``Short ... cl0_push_data[130] net:VSS``).
 
 Static drop. Sign-off's drop analysis gives M8 and M9 the sheet resistance of
 M5 (0.40 ohm a square), while the flow had planned them as thick layers. At

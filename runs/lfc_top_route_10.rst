@@ -1,0 +1,76 @@
+lfc_top routing run 10: gate trees by script, 1,464 router violations
+=====================================================================
+
+Run 10 is the flow at commit a7f896b, the first with the clock gates' trees
+built by the clock-tree script. The same commit was built again from a clean
+checkout by ``make signoff``, and its router gave the same violation count at
+every iteration, since every top stage runs at eight threads.
+
+Clock stage
+-----------
+
+::
+
+    cts: top registers from 359.1 to 410.1 ps at SS
+    cts: macros' clock pins from 383.0 to 384.2 ps at SS
+    cts: taps at the slow corner from 179.1 to 181.4 ps
+    cts: 4832 hold buffers, 357.7 um2, 3.50% of 10234 um2 of cells
+    flow: cts setup WNS 28.3 ps, TNS 0.0 ps
+    flow: cts hold WNS 13.7 ps, TNS 0.0 ps
+
+=====================================  ==============  ==============
+Figure (placement estimate)            Clock run 27    Clock run 28
+=====================================  ==============  ==============
+Top registers at SS                    about 368-470   359.1-410.1 ps
+Hold buffers                           8,774, 6.12%    4,832, 3.50%
+Setup and hold after the stage         +42.7, +7.7     +28.3, +13.7
+=====================================  ==============  ==============
+
+With the partitions' registers at about 341 ps, the spread across both
+levels comes to about 70 ps on this estimate, against about 130 ps before.
+
+Routing
+-------
+
+Global routing had no overflow, and after repair on the global routes setup
+was -23.8 ps and hold +1.8 ps. The detailed router oscillated and stopped at
+its time limit::
+
+    Number of violations = 50466, 16411, 4024, 2733, 1728, 1832, 773, 1464, 1464
+    route: 1464 router violations
+
+=======================================  =====
+Where                                     Count
+=======================================  =====
+M4 at the 128x64 macros' pin edges        522
+Elsewhere in the vertical arm's west half  ~780
+Elsewhere                                 ~160
+=======================================  =====
+
+Shorts are 371 of them, 144 between a macro input and VDD or VSS at the pin
+edges, the rest between signal nets in the arm.
+
+The faults at the pin edges come from the macro's abstract. In
+``fakeregfile_128x64`` the M4 supply strips start 0.048 um from the pin edge,
+0.024 um beyond the east end of the 0.024 um pins, and some pins lie level
+with a strip. A wire or a V4 cut that reaches such a pin cannot keep the M4
+spacing to the strip, so the router reports a short or an end-of-line fault
+there however it connects. ``fakeregfile_64x64``, which the bank routes
+cleanly, starts its strips at 0.096 um. The register file has no layout, so
+these strips are in no GDS, and the kit's DRC deck cannot see them, but the
+flow's extraction refuses the layout because of them.
+
+The other faults lie where the partitions' east edge pins, the macros' pins
+and the buses meet in the west half of the vertical arm, most of them north
+of the horizontal arm beside the partition u_bank0.
+
+The flow's extraction refuses this route, so the route stage saved it
+untimed, the ECO round kept it unrepaired, and the top's Liberty views were
+not written. Sign-off times it with its own extraction.
+
+Next
+----
+
+Routing run 11 widens the vertical arm from 56 to 60 um and moves the
+macros 2 um east of the arm's centre line, which gives the arm's west half
+4 um more.
