@@ -108,7 +108,8 @@ level_signoff() {
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
     echo "signoff.sh: $config: ${verdict:-no verdict}"
-    [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
+    # The verdict line goes on after the word PASS with the level's name and counts.
+    [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS" || "$verdict" == "SIGNOFF PASS "* ]]
 }
 
 # Start from nothing when asked
