@@ -68,9 +68,14 @@ The flow's extraction refuses this route, so the route stage saved it
 untimed, the ECO round kept it unrepaired, and the top's Liberty views were
 not written. Sign-off times it with its own extraction.
 
-Next
-----
+Routing run 11
+--------------
 
-Routing run 11 widens the vertical arm from 56 to 60 um and moves the
-macros 2 um east of the arm's centre line, which gives the arm's west half
-4 um more.
+Run 11 widened the vertical arm from 56 to 60 um (die 246.3 um wide), with
+the macros still on the arm's centre line. The tree stage was as good (top
+registers 362.6 to 418.6 ps, 5,082 hold buffers), but the wider arm
+lengthened the paths across it, and global routing read setup -300.0 ps
+(-23.8 ps after repair in run 10 against -290.1 ps here). The router left
+1,292 violations. A first try that also moved the macros 2 um east stopped
+in placement, because a tap column then fell under the macros' pin-side
+density blockage. The arm stays at 56 um.
