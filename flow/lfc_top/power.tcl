@@ -20,26 +20,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 takes two thirds of its layer in straps of its widest 2 um, at the 1 um spacing that straps of the
 # die's length need, since about 480 mA spread through it and it has the sheet resistance of M5. With M9
 # as sparse as M8, the drop was 10% of the supply (routing run 4).
-# M8 stays sparse. Each stack from M5 to M8 closes the M6 and M7 tracks that it crosses, and an M8 mesh as
-# dense as M9 left 7,000 faults in the vertical arm (routing run 6).
+# M8 comes every 10.8 um, so that an M5 strap of the cross carries its rows' current at most 5.4 um; at
+# 21.6 um the M5 straps alone dropped about 8 mV. Each stack from M5 to M8 closes the M6 tracks across its
+# height, so those of the cross keep to four rows of cuts. With full stacks under an M8 mesh as dense as
+# M9, the router left 7,000 faults in the vertical arm (routing run 6).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Space the cuts above M5
 # pdngen's default via arrays between M6 and M7 and between M8 and M9 break the kit's spacing rules.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the partitions
-# Each partition brings its supply to the top as M5 straps, and the M8 mesh lands on them where it crosses.
+# Each partition brings its supply to the top as M5 straps, and the M8 mesh lands on them where it crosses,
+# with stacks of eight rows, since each partition draws about 100 mA through them.
 define_pdn_grid -name partitions -macro -cells lfc_bank -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8 -max_columns 8
 
 # Comb the descriptor macros
 # Each macro's supply is a set of M4 strips across its width. Wide M5 fingers every 2.16 um give each strip
