@@ -170,7 +170,7 @@ over it.
    * - M9 (pins)
      - 2 um wide every 6 um, VDD and VSS alternating 3 um apart, VSS first at x = 2.6 um
    * - M8
-     - 1.6 um wide every 21.6 um, stacked to the M5 straps of the cross and the partitions
+     - 1.6 um wide every 10.8 um, stacked to the M5 straps of the cross (four rows of cuts) and the partitions (eight rows)
    * - M5
      - 0.12 um wide every 5.4 um in the cross, on the M1 and M2 rails
 

@@ -89,3 +89,5 @@ lfc_top_cts_27,lfc_top,cts,42.7,0.0,7.7,not run,not run,10726,uncommitted,as 26 
 lfc_top_cts_28,lfc_top,cts,28.3,0.0,13.7,not run,not run,10234,a7f896b,gate trees built by the clock-tree script and gate copies within 30 um; top registers 359.1 to 410.1 ps and macros 383 ps at SS (partitions about 341); 4832 hold buffers 3.50%
 lfc_top_route_10,lfc_top,route,-23.8,-23.8,1.8,0,1464,not recorded,a7f896b,on clock run 28; 522 violations on M4 at the 128x64 macros' pin edges from the macro abstract's supply strips 0.024 um beyond the pins; the rest in the vertical arm's west half; slack is the repair on global routes; make signoff from a clean checkout gave the same violation counts
 lfc_top_route_11,lfc_top,route,-290.1,-37077.4,12.7,0,1292,not recorded,uncommitted,vertical arm widened to 60 um on the same scripts; clock run 29 registers 362.6 to 418.6 ps with 5082 hold buffers; global route setup -300.0 ps from the longer paths across the arm; not kept
+lfc_top_cts_30,lfc_top,cts,14.3,0.0,15.0,not run,not run,10214,0730a76,as clock run 28 on the grid with M8 every 10.8 um; 4846 hold buffers 3.58%
+lfc_top_route_13,lfc_top,route,-35.6,-35.6,12.3,0,1043,not recorded,0730a76,M8 every 10.8 um with four-row stacks in the cross and eight-row stacks into the partitions; router oscillated 665 1229 540 1043; slack is the repair on global routes

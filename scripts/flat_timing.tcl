@@ -221,7 +221,8 @@ proc inner_pins {hierarchical_pin direction} {
 
 # Report the H-tree taps
 # The taps are each partition's clock pin and the top's own tap buffers, which the H-tree script names
-# clock_tap_*.
+# clock_tap_west and clock_tap_east. The clock-tree script's gate roots and gate-tree buffers carry those
+# names with a suffix and are not taps.
 set taps {}
 foreach bank $banks {
     set late ""
@@ -232,6 +233,7 @@ foreach bank $banks {
     lappend taps [get_full_name $bank]/clk $late
 }
 foreach buffer [get_cells -quiet clock_tap_*] {
+    if {![regexp {^clock_tap_(west|east)$} [get_full_name $buffer]]} continue
     foreach pin [get_pins -of_objects $buffer -filter "direction == input"] {
         lappend taps [get_full_name $pin] [midpoint $pin]
     }
