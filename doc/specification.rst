@@ -646,7 +646,14 @@ Top macros
 
 The two ``fakeregfile_128x64`` (8.36 x 33.6 um) stand in the vertical arm,
 macro 0 north of the centre and macro 1 south of it, unrotated, so each
-takes 8.36 um of the arm's 40 um width.
+takes 8.36 um of the arm's 56 um width.
+
+Note that the kit's abstract of ``fakeregfile_128x64`` starts its M4 supply
+strips 0.048 um from the pin edge, 0.024 um beyond the 0.024 um pins, and
+about a third of the pins lie level with a strip. No wire or V4 cut can reach
+those pins within the M4 end-of-line keep-out, so the router reports faults
+there however it connects them. ``fakeregfile_64x64`` starts its strips at
+0.096 um, and the bank routes cleanly.
 
 Layers
 ~~~~~~
