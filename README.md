@@ -131,9 +131,9 @@ what it needs first. A run in a fresh clone with an empty HOME took 1,292 s.
 | `make bench` | Every testbench run in the simulator |
 | `make bench-entries32` | Every testbench run at 32 staging entries |
 | `make model` | The two Murphi protocol models, outside CI |
-| `make bank-handoff`, `make top-handoff` | A level's layout to GDS with its hand-off views |
+| `make bank-handoff`, `make top-handoff` | A level's layout to GDS with its hand-off views (`TOP_VIEW_SPEF_DIR` may name a sign-off run's parasitics for the top's) |
 | `make flat-timing`, `make targets` | Flat timing across both levels, and the targets that sign-off does not judge |
-| `make signoff` | Every level from a clean checkout to GDS, each level's whole sign-off, then the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS, each level's whole sign-off, the top's views on its sign-off parasitics, then the project's own checks (`SIGNOFF_CORES` sets the sign-off's jobs, 4 by default) |
 
 ## Documents
 
