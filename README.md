@@ -14,7 +14,8 @@ port and the H-tree.
 ![Routed lfc_top, routing run 13](doc/images/lfc_top.png)
 
 The picture is the top's routing run 13 at commit 0730a76, rebuilt from a
-clean checkout by `make signoff` and drawn by `flow/draw.tcl`. The four
+clean checkout by `make signoff` (run lfc_top_signoff_5) and drawn by
+`flow/draw.tcl`. The four
 partitions (drawn as their abstracts) sit in a 2x2 around the central cross,
 with the cluster ports on the north and south edges, the snoop channels on the
 east and the register port, scan, clock and reset on the west.
@@ -22,55 +23,63 @@ east and the register port, scan, clock and reset on the west.
 ## Status
 
 The bank partition is signed off: `signoff run signoff/lfc_bank.toml` gave
-SIGNOFF PASS with 27 checks, last in the clean-checkout run of `make signoff`
-at commit a7f896b (run lfc_bank_signoff_10). The top is not signed off, so the
-block is not signed off. `make signoff` rebuilt both levels from a clean
-checkout to GDS and ran both sign-offs and the project's own checks (run
-lfc_top_signoff_4). The top then met setup and hold in both modes in
-sign-off with the bank's views, setup in flat timing (hold missed by 2.5 ps at
-FF on push data inputs), and every clock target, including skew across both
-levels (81.9 ps at SS). It is open on its router
-violations (1,464), most at the 128x64 register files' pins, where the kit's
-abstract puts supply strips too close to the pins, on the shorts and DRC
-markers they leave, on static IR drop (2.93% on VDD against its 1.8% share),
-on the scan enables' slew, and on the partition budgets. Every miss is listed
-in `signoff/pending` with its figure. RTL is frozen at commit e52d6be (see
+SIGNOFF PASS with 27 checks, last in two clean-checkout runs of `make
+signoff` (runs lfc_bank_signoff_10 and the bank step of lfc_top_signoff_5).
+The top is not signed off, so the block is not signed off.
+
+`make signoff` rebuilt both levels from a clean checkout to GDS and ran both
+whole sign-offs and the project's own checks at commit a7f896b (run
+lfc_top_signoff_4), and again at commit 0730a76 (run lfc_top_signoff_5),
+whose top sign-off had reported all but its timing audit when these figures
+were taken. The top meets setup and hold in both modes in sign-off with the
+bank's views, setup in flat timing, and every clock target, including skew
+across both levels (79.5 ps at SS). It is open on its router violations
+(1,043), most at the 128x64 register files' pins, where the kit's abstract
+puts supply strips too close to the pins, and on the shorts and DRC markers
+they leave, on static IR drop (1.97% on VDD and 2.06% on VSS against its 1.8%
+share), on the slew of 52 pins, on flat hold at FF (-4.4 ps on push data
+inputs) and on the partition budgets. Every miss is listed in
+`signoff/pending` with its figure. RTL is frozen at commit e52d6be (see
 below).
 
 Figures are from the runs named in the table, which are listed in
 `runs/runs.csv` with a record of each deciding run in `runs/`. The README's
-figures were collected at commit 0c06e57.
+figures were collected at commit 0c06e57 and later records.
 
 ## Targets
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.5 ps at SS, hold +6.2 ps at FF | lfc_bank_signoff_10 | met |
-| Top timing with the bank's views, both modes | >= 0 | met at SS, TT and FF | lfc_top_signoff_4 | met |
-| Flat timing across both levels, both modes, SS and FF | >= 0 | setup +8.6 ps at SS; hold +29.9 ps at SS and -2.5 ps at FF (TNS -34.0 ps) on push data inputs into the beat slots | lfc_top_signoff_4 | open |
-| Hold on partition-to-top paths, both modes | >= 0 | +56.8 ps | lfc_top_signoff_4 | met |
-| Partition budgets in all four placements | every port | 1,406 of 5,760 port checks missed at SS, scan ports in the functional mode and minimum output delays | lfc_top_signoff_4 | open |
-| H-tree tap arrivals, SS and FF | within 15 ps | 8.2 ps and 7.4 ps | lfc_top_signoff_4 | met |
-| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.4 ps | lfc_top_signoff_4 | met |
-| Skew across both levels | <= 100 ps | 81.9 ps at SS, 52.9 ps at FF | lfc_top_signoff_4 | met |
-| Hold buffers, share of cell area | < 8% at each level | bank 6.64%, top 5.49% | lfc_top_signoff_4 | met |
-| SLVT share of cells | <= 32% | bank 2.3%, top 10.4%, all 6.5% | lfc_top_signoff_4 | met |
+| Top timing with the bank's views, both modes | >= 0 | met at SS, TT and FF | lfc_top_signoff_5 | met |
+| Flat timing across both levels, both modes, SS and FF | >= 0 | setup +18.3 ps at SS; hold +23.8 ps at SS and -4.4 ps at FF (TNS -68.7 ps) on push data inputs into the beat slots | lfc_top_signoff_5 | open |
+| Hold on partition-to-top paths, both modes | >= 0 | +50.7 ps | lfc_top_signoff_5 | met |
+| Partition budgets in all four placements | every port | 1,380 of 5,760 port checks missed at SS, scan ports in the functional mode and minimum output delays | lfc_top_signoff_5 | open |
+| H-tree tap arrivals, SS and FF | within 15 ps | 5.9 ps and 5.5 ps | lfc_top_signoff_5 | met |
+| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 400.7 ps | lfc_top_signoff_5 | met |
+| Skew across both levels | <= 100 ps | 79.5 ps at SS, 55.8 ps at FF | lfc_top_signoff_5 | met |
+| Hold buffers, share of cell area | < 8% at each level | bank 6.64%, top 5.31% | lfc_top_signoff_5 | met |
+| SLVT share of cells | <= 32% | bank 2.3%, top 12.0%, all 7.3% | lfc_top_signoff_5 | met |
 | Partition utilization | 54% | 56.1% | lfc_bank_signoff_10 | met, within the check's 3 points |
-| Plain channels | <= 12 um | 10.82 um | lfc_top_signoff_4 | met |
+| Plain channels | <= 12 um | 10.82 um | lfc_top_signoff_5 | met |
 | Static IR drop, bank share | <= 0.7% | 0.41% | lfc_bank_signoff_10 | met |
-| Static IR drop, top share and the sum | <= 1.8%, sum <= 2.5% | top 2.93% on VDD and 2.72% on VSS | lfc_top_signoff_4 | open |
-| Routing, DRC and LVS | clean | bank clean; top 1,464 router violations, 175 shorts in LVS, 8 of 11 DRC rule items fail | lfc_bank_signoff_10, lfc_top_signoff_4 | open at the top |
-| Slew, capacitance, fanout | Liberty's | bank met; top 85 pins over 320 ps at SS | lfc_top_signoff_4 | open at the top |
+| Static IR drop, top share and the sum | <= 1.8%, sum <= 2.5% | top 1.97% on VDD and 2.06% on VSS; with the bank's 0.41%, 2.38% and 2.47% | lfc_top_signoff_5 | open (top share) |
+| Routing, DRC and LVS | clean | bank clean; top 1,043 router violations, 78 shorts in LVS, DRC markers in the arm | lfc_bank_signoff_10, lfc_top_signoff_4 and 5 | open at the top |
+| Slew, capacitance, fanout | Liberty's | bank met; top 52 pins over 320 ps at SS | lfc_top_signoff_5 | open at the top |
 | Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench workload (lfc_bank_signoff_10) | met |
 | Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench workload, collide | met |
 | Snoop response latency | <= 7 cycles | 7 worst over every run | bench snoop_hot | met |
-| Cells | about 115,000 as placed | 132,461 (top 68,085, banks 4 x 16,094); synthesis 38,605 and 12,418 | lfc_top_signoff_4 targets | met within the check's 20% |
-| SRAM macros | 38 | 38 | lfc_top_signoff_4 targets | met |
+| Cells | about 115,000 as placed | 131,986 (top 67,610, banks 4 x 16,094); synthesis 38,605 and 12,418 | lfc_top_signoff_5 targets | met within the check's 20% |
+| SRAM macros | 38 | 38 | lfc_top_signoff_5 targets | met |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 18 of 20 | lfc_bank_signoff_10 | met |
 
 Timing through the register files rests on their typical-only views, so those
 figures are estimates. The top's figures are on sign-off's own extraction of a
-route that the flow's extraction refuses, so the top had no ECO round.
+route that the flow's extraction refuses, so the top had no ECO round. The
+flat timing and target figures of lfc_top_signoff_5 were run by hand on that
+run's sign-off output with the scripts of commit 0c06e57, and its drop sums
+are the two sign-offs' figures added, since the target script reads the
+top's report only at the end of its sign-off.
 
 ## What is closed and what is open
 
@@ -79,9 +88,9 @@ models; the RTL of both levels at full size; the self-checking testbench with
 all eleven runs passing, also at 32 staging entries and from random start
 states; the bank's layout with SIGNOFF PASS; the top's floorplan, power grid,
 scan stitching, H-tree and clock trees, with all clock targets met; the top's
-timing in sign-off; the top's GDS merge, whose LVS cell check now
-passes; `make signoff` from a clean checkout; CI, which passed in a fresh
-clone with an empty HOME (12 steps, 1,100 s, at commit 0d7d982).
+timing in sign-off; the top's GDS merge, whose LVS cell check now passes;
+`make signoff` from a clean checkout; CI, which passed in a fresh clone with
+an empty HOME (12 steps, 1,100 s, at commit 0d7d982).
 
 Open, each in `signoff/pending`:
 
@@ -91,20 +100,21 @@ Open, each in `signoff/pending`:
   end-of-line keep-out, so no wire can reach some pins cleanly (the
   `fakeregfile_64x64` of the bank keeps 0.072 um and routes cleanly). The
   rest lie in the west half of the vertical arm, where the partitions' pins,
-  the macros' pins and the buses meet. The shorts among them fail LVS (175)
+  the macros' pins and the buses meet. The shorts among them fail LVS (78)
   and DRC, and the flow's extraction refuses the layout, so the top's ECO round
   was not made and its Liberty views time on sign-off's parasitics.
-- The top's static IR drop is 2.93% on VDD and 2.72% on VSS against its 1.8%
-  share. A wide M9 mesh and a stated bump map cut it from 10.2%; an M8 mesh as
-  dense as M9 estimated 2.0%, but closed too many M6 tracks in the arm.
-- The scan enables of some clock-gate copies and a few other nets slew up to
-  508 ps against 320 ps at SS.
-- Flat timing misses hold by 2.5 ps at FF (34 ps in all) on push data inputs
-  into the beat slots, which sign-off with the bank's views passes.
+- The top's static drop is 1.97% on VDD and 2.06% on VSS against its 1.8%
+  share (the sums with the bank's share meet 2.5%). A wide M9 mesh, a stated
+  bump map and M8 every 10.8 um cut it from 10.2%. The worst is now at the
+  partitions' supply pins.
+- 52 pins slew up to 427 ps against 320 ps at SS.
+- Flat timing misses hold by 4.4 ps at FF (68.7 ps in all) on push data
+  inputs into the beat slots, which sign-off with the bank's views passes.
 - The partitions' minimum output budget of 0 ps and their scan ports in the
-  functional mode miss 1,406 budget checks, although the flat paths meet hold.
-- The top's whole sign-off at commit 0730a76 (routing run 13) and its
-  `make signoff` run are recorded in `runs/`, as far as they had reported.
+  functional mode miss 1,380 budget checks, although the flat paths meet hold.
+- The top's timing audit (clocks, sdc, constrained, exceptions, levels, goals,
+  record) takes over three hours a mode; at a7f896b and 0730a76 it had not
+  reported when these figures were taken.
 
 ## RTL freeze
 
