@@ -27,6 +27,16 @@ Top sign-off, items reported
           fail drop/VDD: 1.9684 % (at most 1.8), 13.8 mV at u_bank0
           fail drop/VSS: 2.0577 % (at most 1.8), 14.4 mV at u_bank2
     OPEN  routing      4 of 36 items passed
+    OPEN  drc          3 of 12 items passed
+          fail rule/M6.W.2: 24 of 'Max. vertical width of M6 : 640nm' at
+          (117.85, 207.20), (120.01, 207.20), (122.17, ...)
+          fail rule/M4.S.2: 36, M5.S.2: 22, M6.S.2: 8, M7.S.2: 6, V4: 2,
+          V5: 4, V6: 15, M2.S.6: 1
+    PASS  mutants      2 of 2 items passed
+
+The M6 width markers fell from 298 to 24 with the short stacks. The 24 left
+are the descriptor macros' comb fingers, whose stacks from M5 to M8 are still
+full height under the 1.6 um M8 straps.
 
 Flat timing and targets
 -----------------------

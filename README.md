@@ -64,7 +64,7 @@ figures were collected at commit 0c06e57 and later records.
 | Plain channels | <= 12 um | 10.82 um | lfc_top_signoff_5 | met |
 | Static IR drop, bank share | <= 0.7% | 0.41% | lfc_bank_signoff_10 | met |
 | Static IR drop, top share and the sum | <= 1.8%, sum <= 2.5% | top 1.97% on VDD and 2.06% on VSS; with the bank's 0.41%, 2.38% and 2.47% | lfc_top_signoff_5 | open (top share) |
-| Routing, DRC and LVS | clean | bank clean; top 1,043 router violations, 78 shorts in LVS, DRC markers in the arm | lfc_bank_signoff_10, lfc_top_signoff_4 and 5 | open at the top |
+| Routing, DRC and LVS | clean | bank clean; top 1,043 router violations, 78 shorts in LVS, 9 of 12 DRC rule items fail (M6.W.2 24, spacing markers in the arm) | lfc_bank_signoff_10, lfc_top_signoff_4 and 5 | open at the top |
 | Slew, capacitance, fanout | Liberty's | bank met; top 52 pins over 320 ps at SS | lfc_top_signoff_5 | open at the top |
 | Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench workload (lfc_bank_signoff_10) | met |
 | Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench workload, collide | met |
