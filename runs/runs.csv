@@ -94,3 +94,4 @@ lfc_top_route_13,lfc_top,route,-35.6,-35.6,12.3,0,1043,not recorded,0730a76,M8 e
 lfc_bank_signoff_10,lfc_bank,eco,6.5,0.0,6.2,0,0,4771,a7f896b,make signoff from a clean checkout: SIGNOFF PASS with 27 checks; the script's summary miscounted the verdict (fixed in 7bbdddc)
 lfc_top_signoff_4,lfc_top,route,8.6,0.0,-2.5,0,1464,not recorded,a7f896b,make signoff from a clean checkout on routing run 10: setup and hold met in sign-off; flat hold -2.5 ps at FF; skew 81.9 ps; taps 8.2 ps; drop 2.93% VDD 2.72% VSS; 175 LVS shorts; 85 slew pins; 3 of 11 DRC items pass
 lfc_top_signoff_5,lfc_top,route,18.3,0.0,-4.4,0,1043,not recorded,0730a76,make signoff from a clean checkout on routing run 13 (bank SIGNOFF PASS again): top timing met in sign-off; flat hold -4.4 ps at FF; skew 79.5 ps; drop 1.97% VDD 2.06% VSS; 78 LVS shorts; 52 slew pins at SS; the timing audit had not ended at the end of the session
+ci_3,ci,ci,not run,not run,not run,not run,not run,not recorded,7cd7739,.ci/run in a fresh clone with HOME unset: 12 steps pass in 954 s

@@ -90,7 +90,7 @@ states; the bank's layout with SIGNOFF PASS; the top's floorplan, power grid,
 scan stitching, H-tree and clock trees, with all clock targets met; the top's
 timing in sign-off; the top's GDS merge, whose LVS cell check now passes;
 `make signoff` from a clean checkout; CI, which passed in a fresh clone with
-an empty HOME (12 steps, 1,100 s, at commit 0d7d982).
+an empty HOME (12 steps, 954 s, at commit 7cd7739).
 
 Open, each in `signoff/pending`:
 
@@ -133,7 +133,7 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 1,292 s.
+what it needs first. A run in a fresh clone with an empty HOME took 954 s at commit 7cd7739.
 
 | Command | What it does |
 |---|---|
