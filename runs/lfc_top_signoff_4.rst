@@ -53,15 +53,33 @@ width markers are the full-height stacks under the 1.6 um M8 straps, whose
 landing on M6 is 1.6 um tall against the deck's 640 nm. The stacks of eight
 and four rows of commit 0730a76 stand 0.6 and 0.3 um tall.
 
-The clocks, sdc, constrained, exceptions, levels, goals and record checks
-had not reported when this record was written: each mode's timing audit had
-run for over an hour, one port at a time.
+The run ended after 11,623 s with::
+
+    SIGNOFF FAIL lfc_top (not signed off): 18 passed; failed: slack, clocks,
+    electrical, sdc, constrained, exceptions, record; open: routing, ir, drc,
+    lvs
+    ERROR sdc          0 of 1 items passed, 9010 s
+          error run: openroad had not finished after 120 minutes (patience =
+          3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions, constrained, clocks: the same
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for lfc_top: run once with
+          --record, and commit it
+
+The clocks, sdc, constrained and exceptions checks read one timing audit of
+each mode, which checks every one of the 2,884 ports twice. It had reached
+the second pass (``after-port cl1_push_data[125]``) when it was stopped at
+120 minutes, about three hours and twenty minutes of work in all. The
+configuration's patience is now 4. The top has no recorded row yet.
 
 Flat timing and targets
 -----------------------
 
-Flat timing and the target checks were run on this run's sign-off output
-with the tap selection of commit 0c06e57 (``make -k flat-timing targets
+The run's own flat timing and target steps also ran, with the scripts of
+a7f896b. Flat timing and the target checks were run again on this run's
+sign-off output with the tap selection of commit 0c06e57 (``make -k flat-timing targets
 TOP_SIGNOFF_DIR=... BANK_SIGNOFF_DIR=... TARGETS_DIR=...``). With the script of
 a7f896b the gate trees' buffers, which the clock-tree script names after
 their tap, were read as taps, and the spread came out 152.1 ps.
@@ -86,6 +104,10 @@ The flat hold miss is on push data inputs into the beat slots at FF (TNS
 -34.0 ps), which sign-off with the bank's views passes. The budget misses are
 the banks' scan ports in the functional mode and minimum output delays, the
 worst on ``u_bank0/out_qidx[1]``, whose net also slews 498 ps.
+
+The target step read the drop sums from the sign-off's report: 3.339% on VDD
+and 3.034% on VSS against 2.5%. The scan shift through every chain of both
+levels and the four-state reset check passed.
 
 The top's views were not written in this run: the step ran before the top's
 sign-off and needs parasitics, which the flow's extraction refuses for a

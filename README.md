@@ -112,9 +112,11 @@ Open, each in `signoff/pending`:
   inputs into the beat slots, which sign-off with the bank's views passes.
 - The partitions' minimum output budget of 0 ps and their scan ports in the
   functional mode miss 1,380 budget checks, although the flat paths meet hold.
-- The top's timing audit (clocks, sdc, constrained, exceptions, levels, goals,
-  record) takes over three hours a mode; at a7f896b and 0730a76 it had not
-  reported when these figures were taken.
+- The top's timing audit, which the clocks, sdc, constrained and exceptions
+  checks read, checks every port twice in each mode and was stopped at its
+  time-out of 120 minutes in lfc_top_signoff_4, so those four checks were not
+  judged. The configuration's patience is now 4. The top also has no recorded
+  figures row yet.
 
 ## RTL freeze
 
