@@ -15,10 +15,10 @@ port and the H-tree.
 
 The picture is the top's routing run 13 at commit 0730a76, rebuilt from a
 clean checkout by `make signoff` (run lfc_top_signoff_5) and drawn by
-`flow/draw.tcl`. The four
-partitions (drawn as their abstracts) sit in a 2x2 around the central cross,
-with the cluster ports on the north and south edges, the snoop channels on the
-east and the register port, scan, clock and reset on the west.
+`flow/draw.tcl`. The four partitions (drawn as their abstracts) sit in a 2x2
+around the central cross, with the cluster ports on the north and south edges,
+the snoop channels on the east and the register port, scan, clock and reset on
+the west.
 
 ## Status
 
@@ -44,7 +44,7 @@ below).
 
 Figures are from the runs named in the table, which are listed in
 `runs/runs.csv` with a record of each deciding run in `runs/`. The README's
-figures were collected at commit 0c06e57 and later records.
+figures were collected at commit 45b65d1.
 
 ## Targets
 
