@@ -24,31 +24,31 @@ each step is listed in ``tools/README.rst``.
    * - H-tree script
      - The script that builds the top's clock tree from the die centre to
        its six taps
-     - built (``flow/lfc_top/htree.tcl``), taps within 3.7 ps (lfc_top_flat_2)
+     - built (``flow/lfc_top/htree.tcl``), taps within 5.9 ps at SS and 5.5 ps at FF (lfc_top_signoff_5)
    * - Tap and insertion report
      - Arrival at each of the six taps and insertion delay from ``clk`` to
        the earliest and latest flop or macro, at SS and FF
-     - written by ``make targets`` from flat timing, on routing run 4
+     - written by ``make targets`` from flat timing, on routing run 13
    * - Partition abstract
      - LEF of ``lfc_bank`` with its pins, blockages on M1 to M5 and supply
        pins
      - built by ``make bank-handoff`` from the signed-off bank
    * - Top GDS
      - ``lfc_top`` with the four partitions merged
-     - merged from routing run 4, which still has 2,004 router violations, so not for hand-off
+     - merged by ``make top-gds`` from routing run 13, which still has 1,043 router violations, so not for hand-off
    * - LEF
      - Abstract of ``lfc_top`` for the chip floorplan
-     - not built, because the flow's extraction refuses the top while it has shorts
+     - written by the ECO stage of ``make top-route`` (``views/lfc_top.lef``)
    * - Liberty
      - Timing model of ``lfc_top``, one per sign-off corner (SS at 0.63 V
        and 100 C, and FF)
-     - built for ``lfc_bank`` (one session a corner); not built for ``lfc_top``
+     - built for ``lfc_bank`` (one session a corner); for ``lfc_top`` by ``make top-handoff`` on sign-off's parasitics of the routed top, since the flow's extraction refuses it while it has shorts
    * - Netlist
      - Verilog netlist of both levels, with scan chains stitched
      - built for both levels, with the chains stitched
    * - SPEF
      - Extracted parasitics of both levels
-     - extracted by the sign-off for both levels; the top's from routing run 4
+     - extracted by the sign-off for both levels; the top's from routing run 13
    * - SDC
      - One per mode, ``func`` and ``shift``, for ``lfc_top`` and for
        ``lfc_bank``
@@ -205,8 +205,10 @@ macros are not on a chain.
 Status
 ------
 
-The bank partition is signed off (lfc_bank_signoff_9). The top is routed
-but not signed off: routing run 4 leaves 2,004 router violations, hold at the
-push data inputs misses by about 95 ps, and skew across both levels is 131 ps
-at SS against 100 ps. The views of the top are therefore not ready for
+The bank partition is signed off (lfc_bank_signoff_10). The top is routed
+but not signed off: routing run 13 leaves 1,043 router violations, about half
+of them at the 128x64 register files' pins, the static drop of the top is
+1.97% and 2.06% against its 1.8% share, and flat timing misses hold by 4.4 ps
+at FF. Sign-off timing of the top and every clock target are met
+(lfc_top_signoff_5). The views of the top are therefore not ready for
 hand-off, and ``signoff/pending`` lists each miss with its figure.
