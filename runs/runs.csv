@@ -95,3 +95,6 @@ lfc_bank_signoff_10,lfc_bank,eco,6.5,0.0,6.2,0,0,4771,a7f896b,make signoff from 
 lfc_top_signoff_4,lfc_top,route,8.6,0.0,-2.5,0,1464,not recorded,a7f896b,make signoff from a clean checkout on routing run 10: setup and hold met in sign-off; flat hold -2.5 ps at FF; skew 81.9 ps; taps 8.2 ps; drop 2.93% VDD 2.72% VSS; 175 LVS shorts; 85 slew pins; 3 of 11 DRC items pass
 lfc_top_signoff_5,lfc_top,route,18.3,0.0,-4.4,0,1043,not recorded,0730a76,make signoff from a clean checkout on routing run 13 (bank SIGNOFF PASS again): top timing met in sign-off; flat hold -4.4 ps at FF; skew 79.5 ps; drop 1.97% VDD 2.06% VSS; 78 LVS shorts; 52 slew pins at SS; the timing audit had not ended at the end of the session
 ci_3,ci,ci,not run,not run,not run,not run,not run,not recorded,7cd7739,.ci/run in a fresh clone with HOME unset: 12 steps pass in 954 s
+lfc_top_route_9,lfc_top,route,-134.8,-4031.3,-10.0,0,2824,not recorded,8a48da7,clock run 27 (rows given back and pins kept off the straps); repaired on global routes to setup -134.8 ps; stopped at the fourth router iteration with 2824 violations to take the gate trees of clock run 28
+lfc_top_reroute_1,lfc_top,route,not run,not run,not run,0,1978,not recorded,uncommitted,scratch on routing run 10: the 935 nets named in its 1464 violations unrouted and routed again; the router oscillated (21532 5469 3841 3573 2517 3050 1321 1978) and was stopped; not kept
+lfc_top_route_12,lfc_top,route,not run,not run,not run,0,not run,not recorded,uncommitted,as run 10 with the router's off-track spreading; the first five iterations gave the same violation counts as run 10 (50466 16411 4024 2733 1728) so it was stopped; not kept
