@@ -79,3 +79,42 @@ lengthened the paths across it, and global routing read setup -300.0 ps
 1,292 violations. A first try that also moved the macros 2 um east stopped
 in placement, because a tap column then fell under the macros' pin-side
 density blockage. The arm stays at 56 um.
+
+Trials on the router
+--------------------
+
+Two trials looked for a router setting that closes the arm, and neither was
+kept:
+
+* The 935 nets named in run 10's 1,464 violations were unrouted and routed
+  again on run 10's database (lfc_top_reroute_1). The router oscillated as
+  before (``21532, 5469, 3841, 3573, 2517, 3050, 1321, 1978``) and was
+  stopped.
+* Off-track spreading (``-spread_off_track``) gave the same counts as run 10
+  at each of the first five iterations (``50466, 16411, 4024, 2733, 1728``), so
+  it changes nothing here (lfc_top_route_12), and it was stopped.
+
+Routing run 13
+--------------
+
+Run 13 (commit 0730a76) kept the 56 um arm and put M8 every 10.8 um, with
+stacks of four rows of cuts in the cross and eight into the partitions. The
+stacks of four rows close fewer M6 tracks than the full stacks under M8 every
+21.6 um did::
+
+    cts: 4846 hold buffers, 365.8 um2, 3.58% of 10214 um2 of cells
+    flow: repaired_route setup WNS -35.6 ps, TNS -35.6 ps
+    flow: repaired_route hold WNS 12.3 ps, TNS 0.0 ps
+    Number of violations = 48721, 19944, 3206, 2102, 1581, 665, 1229, 540, 1043, 1043
+
+=====================  ==========  ==========
+Figure                 Run 10      Run 13
+=====================  ==========  ==========
+Router violations      1,464       1,043
+of them on M4          687         609
+LVS shorts (sign-off)  175         78
+Drop, VDD and VSS      2.93/2.72%  1.97/2.06%
+=====================  ==========  ==========
+
+Most of the M4 violations are still at the 128x64 macros' pins. The sign-off
+figures of run 13 are in ``runs/lfc_top_signoff_5.rst``.
