@@ -387,9 +387,9 @@ repository.
        (``scripts/htree_report.tcl``)
      - Estimates at the macro clock pins
 
-The top's timing views, and with them the H-tree report, are made on
-sign-off's parasitics only when ``TOP_VIEW_SPEF_DIR`` names them, which
-``make signoff`` does. The bank's SPEF is taken from the bank's sign-off
+Each level's timing views are made on the flow's extraction of its last
+stage, which uses the kit's extraction rules and cut resistances as
+sign-off does. The bank's SPEF is taken from the bank's sign-off
 folder (``BANK_SIGNOFF_DIR``), and ``make handoff`` stops when that layout
 is not the bank's final one. The manifest says which parasitics each view
 was timed on. The H-tree report fails, and with it ``make handoff``, when a

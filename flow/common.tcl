@@ -26,6 +26,28 @@ proc read_libraries {corners} {
     }
 }
 
+# Read a stage's SPEF for each corner
+proc read_stage_parasitics {spef corners} {
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+
+# Time a routed stage on the router's extraction
+# Extracted wires reach the timer only through a SPEF file. The constraints are read between two loads, as
+# sign-off reads them, so that the port budgets count from the mean arrival on these wires.
+proc time_on_router_extraction {spef corners sdc} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_stage_parasitics $spef $corners
+    read_sdc $sdc
+    read_stage_parasitics $spef $corners
+}
+
 # Open the database of an earlier stage, with its libraries and constraints where corners are given
 proc open_stage {stage corners} {
     if {[llength $corners]} {

@@ -51,8 +51,8 @@ $(BANK_DIR)/synth.v: $(BANK_RTL) rtl/lfc_params.vh $(BANK_SDC_FUNC) $(TOOLS_DIR)
 bank-synth: $(BANK_DIR)/synth.v
 
 # Layout stages of the bank
-# The ECO round keeps the routed bank as it is where nothing misses. It times on the flow's extraction, or on
-# sign-off's parasitics where ECO_SPEF_DIR names those of a run on the routed stage.
+# The ECO round keeps the routed bank as it is where nothing misses. It times on the routed stage's extraction,
+# or on sign-off's parasitics where ECO_SPEF_DIR names those of a run on the routed stage.
 ECO_SPEF_DIR ?=
 # A stage is redone when the checksum of its inputs changes, not their dates.
 BANK_STAGES := floorplan power placed cts route eco
@@ -63,7 +63,7 @@ bank_inputs.power := $(BANK_DIR)/floorplan.odb
 bank_inputs.placed := $(BANK_DIR)/power.odb
 bank_inputs.cts := $(BANK_DIR)/placed.odb
 bank_inputs.route := $(BANK_DIR)/cts.odb
-bank_inputs.eco := $(BANK_DIR)/route.odb
+bank_inputs.eco := $(BANK_DIR)/route.odb $(BANK_DIR)/route.spef
 bank_script.floorplan := flow/$(BANK)/floorplan.tcl
 bank_script.power := flow/$(BANK)/power.tcl
 bank_script.placed := flow/$(BANK)/place.tcl
@@ -93,7 +93,18 @@ $(BANK_DIR)/power.sum: $(BANK_DIR)/floorplan.odb
 $(BANK_DIR)/placed.sum: $(BANK_DIR)/power.odb
 $(BANK_DIR)/cts.sum: $(BANK_DIR)/placed.odb
 $(BANK_DIR)/route.sum: $(BANK_DIR)/cts.odb
-$(BANK_DIR)/eco.sum: $(BANK_DIR)/route.odb
+$(BANK_DIR)/eco.sum: $(BANK_DIR)/route.odb $(BANK_DIR)/route.spef
+
+# Extract a routed stage of the bank
+# The router's own extraction reads paths faster than sign-off's (18 ps on the top's worst path), so the ECO
+# round and the timing views read this one, made as sign-off makes its own.
+.PRECIOUS: $(BANK_DIR)/%.spef
+$(BANK_DIR)/%.spef: $(BANK_DIR)/%.odb flow/extract.tcl
+	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(BANK_MACRO_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	EXTRACT_DEF=$(BANK_DIR)/$*.def EXTRACT_SPEF=$@ \
+	openroad -threads $(TOOL_THREADS) -exit flow/extract.tcl > $(BANK_DIR)/$*_extract.log 2>&1 \
+	  || { tail -20 $(BANK_DIR)/$*_extract.log; exit 1; }
+	@grep '^extract:' $(BANK_DIR)/$*_extract.log
 
 .PHONY: bank-floorplan bank-power bank-place bank-cts bank-route bank-eco
 bank-floorplan: $(BANK_DIR)/floorplan.odb
@@ -139,7 +150,8 @@ view_corner.ss := slow
 view_corner.tt := typical
 view_corner.ff := fast
 BANK_VIEWS := $(foreach tag,ss tt ff,$(BANK_DIR)/views/$(BANK)_$(tag).lib)
-$(BANK_DIR)/views/$(BANK)_%.lib: $(BANK_DIR)/$(BANK_LAST).odb flow/$(BANK)/views.tcl $(BANK_COMMON)
+$(BANK_DIR)/views/$(BANK)_%.lib: $(BANK_DIR)/$(BANK_LAST).odb $(BANK_DIR)/$(BANK_LAST).spef flow/$(BANK)/views.tcl \
+	$(BANK_COMMON)
 	@mkdir -p $(@D)
 	@echo "flow: $(BANK) view $*"
 	@export $(layout_env) VIEW_CORNER=$(view_corner.$*) VIEW_STAGE=$(BANK_LAST); \

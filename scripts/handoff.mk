@@ -44,7 +44,7 @@ $(HANDOFF_DIR)/$(BANK)_%.sdc: constraints/$(BANK)_%.sdc
 	$(copy_view)
 
 # Take the top's parasitics as its views were timed on
-# The view step writes the flow's extraction, or copies sign-off's parasitics where TOP_VIEW_SPEF_DIR names them.
+# The view step copies the extraction of the top's last stage beside each view.
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(TOP_DIR)/views/$(TOP)_%.lib
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/views/$(TOP)_$*.spef $@

@@ -71,30 +71,24 @@ same_layout() {
     cmp -s <(sed '/^GROUPS /,/^END GROUPS/d' "$1") <(sed '/^GROUPS /,/^END GROUPS/d' "$2")
 }
 
-# Parasitics that a top view was timed on
-# A view on sign-off's parasitics must be of the same layout as the top's final DEF.
+# Parasitics that a view was timed on
+# Every view of a level must be timed on the extraction of that level's last stage.
 view_parasitics() {
-    local log=$1 spef
+    local log=$1 expected=$2 spef
     [ -f "$log" ] || fail "no view log $log"
     grep -q '^views: wrote' "$log" || fail "$log does not show the view written"
     spef=$(sed -n 's/^views: timed on //p' "$log" | tail -1)
-    if [ -z "$spef" ]; then
-        echo "the flow's extraction"
-        return
-    fi
-    same_layout "$(dirname "$spef")/../layout/final.def" "$TOP_DIR/final.def" ||
-        fail "$spef is not of the layout $TOP_DIR/final.def"
-    echo "sign-off's parasitics $spef"
+    [ "$spef" = "$expected" ] || fail "$log shows the view timed on '${spef:-no parasitics}', not on $expected"
+    echo "$spef"
 }
 
 top_stages=(floorplan power placed htree cts route eco)
 bank_stages=(floorplan power placed cts route eco)
 top_commit=$(layout_commit "$TOP_DIR" "$TOP_LAST" "${top_stages[@]}")
 bank_commit=$(layout_commit "$BANK_DIR" "$BANK_LAST" "${bank_stages[@]}")
-top_basis=$(view_parasitics "$TOP_DIR/views/${TOP}_ss.log")
-for tag in tt ff; do
-    [ "$(view_parasitics "$TOP_DIR/views/${TOP}_$tag.log")" = "$(echo "$top_basis" | sed "s/SS.spef/${tag^^}.spef/")" ] ||
-        fail "the top's $tag view was timed on other parasitics than its ss view"
+for tag in ss tt ff; do
+    top_basis=$(view_parasitics "$TOP_DIR/views/${TOP}_$tag.log" "$TOP_DIR/$TOP_LAST.spef")
+    bank_basis=$(view_parasitics "$BANK_DIR/views/${BANK}_$tag.log" "$BANK_DIR/$BANK_LAST.spef")
 done
 estimate="estimate: rests on the register files' typical-only Liberty"
 
@@ -111,9 +105,9 @@ echo "A database's commit is the oldest of the run of commits, ending at the new
 echo "constraints match the checksums that its stages recorded. Each file below is made from its level's database"
 echo "by the step named, and its commit is the last one that changed that step's script."
 echo
-echo "The top's Liberty views were timed on $top_basis and the other corners'"
-echo "files beside it, which are the top's SPEF. The bank's Liberty views were timed on the flow's extraction, and the"
-echo "bank's SPEF is sign-off's extraction in $BANK_SPEF_DIR, of the same layout."
+echo "The top's Liberty views were timed on $top_basis, which is also the top's SPEF, and the bank's on"
+echo "$bank_basis. Both are the flow's extraction with the kit's rules. The bank's SPEF is sign-off's extraction"
+echo "in $BANK_SPEF_DIR, of the same layout."
 echo "Timing marked estimate rests on the register files' typical-only Liberty."
 echo
 row() {

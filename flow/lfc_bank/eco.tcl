@@ -7,10 +7,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set block [ord::get_db_block]
 
-# Read the sign-off parasitics of each corner, or extract where sign-off has not run
-# Sign-off's parasitics time the block as sign-off does, which the flow's own extraction does only to a few
-# percent. The constraints are read between two loads of the parasitics, as sign-off reads them, so that the
-# port budgets count from the mean arrival on these wires and the output loads are timed right.
+# Read the routed stage's parasitics, or sign-off's where ECO_SPEF_DIR names a run on the routed stage
+# The constraints are read between two loads of the parasitics, as sign-off reads them, so that the port
+# budgets count from the mean arrival on these wires and the output loads are timed right.
 proc load_parasitics {spef_dir} {
     if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
         foreach {corner name} {slow SS fast FF} {
@@ -18,8 +17,8 @@ proc load_parasitics {spef_dir} {
         }
         return "sign-off's parasitics in $spef_dir"
     }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    return "the flow's extraction"
+    read_stage_parasitics $::env(BLOCK_DIR)/route.spef {slow fast}
+    return "the extraction of the routed stage"
 }
 load_parasitics $::env(ECO_SPEF_DIR)
 read_sdc $::env(SDC_FUNC)
@@ -86,9 +85,7 @@ check_placement -verbose
 save_stage eco
 write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $::env(BLOCK_DIR)/eco.v
 
-# Time the repaired block on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_sdc $::env(SDC_FUNC)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time the repaired block on the router's extraction
+time_on_router_extraction $::env(BLOCK_DIR)/reports/eco_router.spef {slow fast} $::env(SDC_FUNC)
 report_stage eco
 report_hold eco

@@ -68,11 +68,7 @@ file mkdir $::env(BLOCK_DIR)/views
 write_abstract_lef -bloat_occupied_layers $::env(BLOCK_DIR)/views/$design.lef
 puts "route: wrote $::env(BLOCK_DIR)/views/$design.lef"
 
-# Time the routed block on extracted wires
-# The constraints are read between two extractions, so that the port budgets count from the mean arrival on
-# these wires and the output loads are timed right.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_sdc $::env(SDC_FUNC)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time the routed block on the router's extraction
+time_on_router_extraction $::env(BLOCK_DIR)/reports/route_router.spef {slow fast} $::env(SDC_FUNC)
 report_stage route
 report_hold route

@@ -21,11 +21,13 @@ foreach line [split $text \n] {
     if {![string match "set_driving_cell*" [string trim $line]]} { puts $channel $line }
 }
 close $channel
-# Extract, read the constraints and extract again, as sign-off does
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Read the stage's parasitics, the constraints and the parasitics again, as sign-off does
+set spef $::env(BLOCK_DIR)/$::env(VIEW_STAGE).spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $view_dir/${design}_views_$tag.sdc
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $spef
+puts "views: timed on $spef"
 
 # Write the view
 report_clock_latency -clock clk

@@ -42,10 +42,9 @@ foreach strap $straps {
 }
 puts "eco: [llength $straps] M8 straps, $widened widened to [format %.1f [expr {$mesh_width}]] um"
 
-# Read the sign-off parasitics of each corner, or extract where sign-off has not run
-# Sign-off's parasitics time the top as sign-off does, which the flow's own extraction does only to a few
-# percent. The constraints are read between two loads of the parasitics, as sign-off reads them, so that the
-# port budgets count from the mean arrival on these wires and the output loads are timed right.
+# Read the routed stage's parasitics, or sign-off's where ECO_SPEF_DIR names a run on the routed stage
+# The constraints are read between two loads of the parasitics, as sign-off reads them, so that the port
+# budgets count from the mean arrival on these wires and the output loads are timed right.
 proc load_parasitics {spef_dir} {
     if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
         foreach {corner name} {slow SS fast FF} {
@@ -53,8 +52,8 @@ proc load_parasitics {spef_dir} {
         }
         return "sign-off's parasitics in $spef_dir"
     }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    return "the flow's extraction"
+    read_stage_parasitics $::env(BLOCK_DIR)/route.spef {slow fast}
+    return "the extraction of the routed stage"
 }
 # Save the round with its netlist and the top's abstract
 proc save_round {} {
@@ -108,7 +107,9 @@ foreach net $scan_nets {
 puts "eco: [llength $wide_nets] of [llength $scan_nets] scan enable nets to split"
 
 # Keep the routed top where nothing misses
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [llength $wide_nets] == 0} {
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over the slew limit"
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [llength $wide_nets] == 0 && $slew_misses == 0} {
     puts "eco: nothing to repair"
     save_round
     exit
@@ -123,6 +124,12 @@ foreach inst [$block getInsts] {
 # Repair on the routed top
 remove_fillers
 global_route -start_incremental
+# Buffer the long nets over the slew limit
+# At the ends of long nets with weak drivers, six pins slewed to 371 ps at SS in sign-off (lfc_top_signoff_8).
+if {$slew_misses > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    puts "eco: [sta::max_slew_violation_count] pins over the slew limit after repair"
+}
 # Repair setup only where it misses, by upsizing and buffering
 # Left to itself the setup repair also sizes cells down and swaps their threshold on paths that meet: for a
 # single failing endpoint it changed 30,838 cells of routing run 15, and their nets had to be routed again.
@@ -223,12 +230,10 @@ puts "eco: $drc_count router violations"
 
 save_round
 
-# Time the repaired top on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_sdc $::env(SDC_FUNC)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time the repaired top on the router's extraction
+time_on_router_extraction $::env(BLOCK_DIR)/reports/eco_router.spef {slow fast} $::env(SDC_FUNC)
 report_stage eco
 report_hold eco
 read_sdc $::env(SDC_SHIFT)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_stage_parasitics $::env(BLOCK_DIR)/reports/eco_router.spef {slow fast}
 report_hold eco_shift

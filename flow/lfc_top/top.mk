@@ -38,7 +38,8 @@ top-synth: $(TOP_DIR)/synth.v
 
 # Layout stages of the top
 # As for the bank, a stage is redone when the checksum of its inputs changes. The ECO round times on the
-# flow's extraction, or on sign-off's parasitics where TOP_ECO_SPEF_DIR names those of a run on the routed top.
+# routed stage's extraction, or on sign-off's parasitics where TOP_ECO_SPEF_DIR names those of a run on the
+# routed top.
 TOP_ECO_SPEF_DIR ?=
 TOP_COMMON := flow/common.tcl flow/scan.tcl flow/$(TOP)/setup.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 top_inputs.floorplan := $(TOP_DIR)/synth.v $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
@@ -47,7 +48,7 @@ top_inputs.placed := $(TOP_DIR)/power.odb
 top_inputs.htree := $(TOP_DIR)/placed.odb tools/hooks/htree_layers.tcl
 top_inputs.cts := $(TOP_DIR)/htree.odb
 top_inputs.route := $(TOP_DIR)/cts.odb
-top_inputs.eco := $(TOP_DIR)/route.odb
+top_inputs.eco := $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef
 top_script.floorplan := flow/$(TOP)/floorplan.tcl
 top_script.power := flow/$(TOP)/power.tcl
 top_script.placed := flow/$(TOP)/place.tcl
@@ -83,7 +84,16 @@ $(TOP_DIR)/placed.sum: $(TOP_DIR)/power.odb
 $(TOP_DIR)/htree.sum: $(TOP_DIR)/placed.odb
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/htree.odb
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb
-$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef
+
+# Extract a routed stage of the top, as for the bank
+.PRECIOUS: $(TOP_DIR)/%.spef
+$(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb flow/extract.tcl
+	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS) $(BANK_LEF)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(TOP_DIR)/$*.def EXTRACT_SPEF=$@ \
+	openroad -threads $(TOP_THREADS) -exit flow/extract.tcl > $(TOP_DIR)/$*_extract.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/$*_extract.log; exit 1; }
+	@grep '^extract:' $(TOP_DIR)/$*_extract.log
 
 # Draw the placed top
 $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/draw.tcl
@@ -119,14 +129,12 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BANK_GDS) flow/$(TOP)/stream.py
 	@grep '^stream:' $(TOP_DIR)/stream.log
 
 # Write the hand-off views: abstract, netlist, parasitics and constraints once, Liberty once for each corner
-# TOP_VIEW_SPEF_DIR may name the parasitics folder of a sign-off run on the routed top, whose SPEF then stands
-# in for the flow's extraction.
-TOP_VIEW_SPEF_DIR ?=
 TOP_VIEWS := $(foreach tag,ss tt ff,$(TOP_DIR)/views/$(TOP)_$(tag).lib)
-$(TOP_DIR)/views/$(TOP)_%.lib: $(TOP_DIR)/$(TOP_LAST).odb flow/$(TOP)/views.tcl $(TOP_COMMON)
+$(TOP_DIR)/views/$(TOP)_%.lib: $(TOP_DIR)/$(TOP_LAST).odb $(TOP_DIR)/$(TOP_LAST).spef flow/$(TOP)/views.tcl \
+	$(TOP_COMMON)
 	@mkdir -p $(@D)
 	@echo "flow: $(TOP) view $*"
-	@export $(top_layout_env) VIEW_CORNER=$(view_corner.$*) VIEW_STAGE=$(TOP_LAST) VIEW_SPEF_DIR=$(TOP_VIEW_SPEF_DIR); \
+	@export $(top_layout_env) VIEW_CORNER=$(view_corner.$*) VIEW_STAGE=$(TOP_LAST); \
 	  $(call run_layout,$(@D)/$(TOP)_$*.log,flow/$(TOP)/views.tcl)
 
 .PHONY: top-gds top-handoff top-picture

@@ -22,22 +22,14 @@ foreach line [split $text \n] {
 }
 close $channel
 
-# Extract, read the constraints and extract again, as sign-off does
-# The flow's extraction refuses a route with shorts. Sign-off's parasitics of the same routed top then stand
-# in, where VIEW_SPEF_DIR names the folder of a sign-off run.
-set spef $::env(VIEW_SPEF_DIR)/[string toupper $tag].spef
+# Read the stage's parasitics, the constraints and the parasitics again, as sign-off does
+set spef $::env(BLOCK_DIR)/$::env(VIEW_STAGE).spef
+read_spef $spef
 set ::clock_tree_built 1
-if {$::env(VIEW_SPEF_DIR) ne "" && [file exists $spef]} {
-    read_sdc $view_dir/${design}_views_$tag.sdc
-    read_spef $spef
-    file copy -force $spef $view_dir/${design}_$tag.spef
-    puts "views: timed on $spef"
-} else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    read_sdc $view_dir/${design}_views_$tag.sdc
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $view_dir/${design}_$tag.spef
-}
+read_sdc $view_dir/${design}_views_$tag.sdc
+read_spef $spef
+file copy -force $spef $view_dir/${design}_$tag.spef
+puts "views: timed on $spef"
 
 # Write the view and the constraints as timed
 report_clock_latency -clock clk
