@@ -84,6 +84,53 @@ result_of() {
     echo missing
 }
 
+# Start a step in the background, and take its result in with finish
+# Its needs are judged when it starts, and its status is left in a file for finish to read.
+start() {
+    local name=$1 needs=$2
+    shift 2
+    if [ -n "$chosen" ] && [[ ",$chosen," != *",$name,"* ]]; then
+        return
+    fi
+    local log=$LOG_DIR/$name.log need blocked=0
+    rm -f "$LOG_DIR/$name.status"
+    printf '\nsignoff.sh: %s started at %d s in the background: %s\n' "$name" $(($(date +%s) - started)) "$*"
+    for need in $needs; do
+        if [ -z "$chosen" ] && [ "$(result_of "$need")" != pass ]; then
+            echo "signoff.sh: $name not run, because $need did not pass" | tee "$log"
+            blocked=1
+        fi
+    done
+    echo "$(date +%s)" > "$LOG_DIR/$name.begin"
+    if [ "$blocked" -eq 1 ]; then
+        echo 1 > "$LOG_DIR/$name.status"
+        return
+    fi
+    ( "$@" > "$log" 2>&1; echo $? > "$LOG_DIR/$name.status" ) &
+    pids[$name]=$!
+}
+
+finish() {
+    local name=$1 status begin
+    if [ -n "$chosen" ] && [[ ",$chosen," != *",$name,"* ]]; then
+        return
+    fi
+    [ -n "${pids[$name]:-}" ] && wait "${pids[$name]}"
+    cat "$LOG_DIR/$name.log" 2>/dev/null | grep -E '^(SIGNOFF|signoff.sh)' || true
+    status=$(cat "$LOG_DIR/$name.status" 2>/dev/null || echo 1)
+    begin=$(cat "$LOG_DIR/$name.begin")
+    names+=("$name")
+    seconds+=($(($(date +%s) - begin)))
+    if [ "$status" -eq 0 ]; then
+        results+=(pass)
+    else
+        results+=(FAIL)
+        failed=$((failed + 1))
+    fi
+    printf 'signoff.sh: %s %s after %d s\n' "$name" "${results[-1]}" "${seconds[-1]}"
+}
+declare -A pids
+
 # Check that every tool is on the path
 check_tools() {
     local tool missing=0
@@ -118,20 +165,23 @@ if [ "$clean" -eq 1 ]; then
 fi
 
 # Build and judge
-# The flat timing and the targets read what both sign-off runs leave, so they wait for both builds, to avoid
-# judging an earlier run's export.
+# The bank is judged while the top is built, and the top's shorter steps run during its sign-off. The top's
+# sign-off starts only after the bank's has finished, since it reads the bank's run. The flat timing and the
+# targets read what both sign-off runs leave, so they come last.
 step tools "" check_tools
 step bank_build tools $MAKE_COMMAND $BANK_BUILD
+start bank_signoff bank_build level_signoff signoff/lfc_bank.toml
 step top_build bank_build $MAKE_COMMAND $TOP_BUILD
-step bank_signoff bank_build level_signoff signoff/lfc_bank.toml
-step top_signoff top_build level_signoff signoff/lfc_top.toml
+finish bank_signoff
+start top_signoff top_build level_signoff signoff/lfc_top.toml
 step top_handoff top_build $MAKE_COMMAND top-handoff
-step handoff "bank_signoff top_handoff" $MAKE_COMMAND handoff
-step flat_timing "bank_build top_build" $MAKE_COMMAND -k flat-timing
-step targets "bank_build top_build" $MAKE_COMMAND targets
 step bank_scan_shift bank_build $MAKE_COMMAND bank-scan-shift
 step top_scan_shift top_build $MAKE_COMMAND top-scan-shift
 step xcheck tools $MAKE_COMMAND xcheck
+finish top_signoff
+step handoff "bank_signoff top_handoff" $MAKE_COMMAND handoff
+step flat_timing "bank_build top_build" $MAKE_COMMAND -k flat-timing
+step targets "bank_build top_build" $MAKE_COMMAND targets
 
 # Summarize
 echo
