@@ -124,10 +124,27 @@ foreach inst [$block getInsts] {
 # Repair on the routed top
 remove_fillers
 global_route -start_incremental
-# Buffer the long nets over the slew limit
+# Buffer the nets over the slew limit, and no other
 # At the ends of long nets with weak drivers, six pins slewed to 371 ps at SS in sign-off (lfc_top_signoff_8).
+# Let loose on the whole routed top, the repair resized 8,780 cells and buffered 9,142 nets in a trial, so
+# every other net is held while it runs.
 if {$slew_misses > 0} {
+    set report $::env(BLOCK_DIR)/reports/eco_slew.rpt
+    tee -file $report -quiet {report_check_types -max_slew -violators}
+    set channel [open $report]
+    set slew_nets {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(\S+)\s.*VIOLATED} $line -> pin]} {
+            lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+    }
+    close $channel
+    set slew_nets [lsort -unique $slew_nets]
+    puts "eco: slew repair on [join $slew_nets {, }]"
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $slew_nets]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    unset_dont_touch [get_nets *]
     puts "eco: [sta::max_slew_violation_count] pins over the slew limit after repair"
 }
 # Repair setup only where it misses, by upsizing and buffering
