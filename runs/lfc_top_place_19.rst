@@ -23,7 +23,8 @@ Trial global route, edges over        0               0
 ====================================  ==============  ==============
 
 Variant (b) saved 5,228 cells, and was carried on through the tree and the
-route stage:
+route stage. The flow's own figures there are those of routing run 17, the
+same placement made at eight threads:
 
 ====================================  ==============  ==============
 Figure                                Routing run 17  (b)
