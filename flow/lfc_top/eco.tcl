@@ -141,11 +141,21 @@ if {$slew_misses > 0} {
     close $channel
     set slew_nets [lsort -unique $slew_nets]
     puts "eco: slew repair on [join $slew_nets {, }]"
+    # Free the held port buffers that drive those nets, so that they can be sized up
+    # On routing run 17 the port buffer of scan_out[35] stood 181 um from its pin and slewed to 375 ps.
+    set held_drivers {}
+    foreach name $slew_nets {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} { lappend held_drivers [$iterm getInst] }
+        }
+    }
+    foreach inst $held_drivers { $inst setDoNotTouch 0 }
     set_dont_touch [get_nets *]
     unset_dont_touch [get_nets $slew_nets]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     unset_dont_touch [get_nets *]
-    puts "eco: [sta::max_slew_violation_count] pins over the slew limit after repair"
+    foreach inst $held_drivers { $inst setDoNotTouch 1 }
+    puts "eco: [sta::max_slew_violation_count] pins over the slew limit after repair, [llength $held_drivers] held drivers freed for it"
 }
 # Repair setup only where it misses, by upsizing and buffering
 # Left to itself the setup repair also sizes cells down and swaps their threshold on paths that meet: for a
