@@ -1,4 +1,4 @@
-lfc_top placement 19: global placement without its kept buffers
+lfc_top placement 20: global placement without its kept buffers
 ================================================================
 
 Global placement in its timing mode keeps the buffers that its own
