@@ -81,18 +81,22 @@ report_hold eco_start
 # Find the scan enable's leaves that spread too far for one buffer
 # On routing run 15 two leaves of the enable's tree, each with about 45 clock gate and flop pins over up to
 # 82 um, slewed to 374 ps at SS (lfc_top_signoff_7). The route stage splits only nets over 100 um.
-set scan_nets {}
-set frontier [list [[$block findBTerm scan_en] getNet]]
-while {[llength $frontier]} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    lappend scan_nets $net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+proc scan_enable_nets {block} {
+    set nets {}
+    set frontier [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+            }
         }
     }
+    return $nets
 }
+set scan_nets [scan_enable_nets $block]
 set dbu [$block getDbUnitsPerMicron]
 set wide_nets {}
 foreach net $scan_nets {
@@ -108,8 +112,12 @@ puts "eco: [llength $wide_nets] of [llength $scan_nets] scan enable nets to spli
 
 # Keep the routed top where nothing misses
 set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses pins over the slew limit"
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [llength $wide_nets] == 0 && $slew_misses == 0} {
+unset_case_analysis [get_ports scan_en]
+set scan_slew_misses [expr {[sta::max_slew_violation_count] - $slew_misses}]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $slew_misses pins over the slew limit, and $scan_slew_misses more with scan_en free"
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [llength $wide_nets] == 0 &&
+    $slew_misses + $scan_slew_misses == 0} {
     puts "eco: nothing to repair"
     save_round
     exit
@@ -200,6 +208,19 @@ foreach net $wide_nets {
 }
 puts "eco: $split_buffers buffers added on the wide scan enable nets"
 
+# Buffer the scan enable's nets over the slew limit
+# Both modes hold scan_en constant, so the timer gives its tree no slew until the case is taken off. After the
+# split, the nets from the tree's buffers to the new ones still reach across the leaves they served, and in
+# sign-off of routing run 17 one of them slewed to 454 ps at SS (scan_enable60278/A).
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets [lmap net [scan_enable_nets $block] { $net getName }]]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+unset_dont_touch [get_nets *]
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit with scan_en free, on placement estimates"
+set_case_analysis 0 [get_ports scan_en]
+
 # Legalize the new and resized cells alone
 # Unchanged cells are locked while it runs, so that only the repair's own cells move.
 set locked {}
@@ -264,3 +285,5 @@ report_hold eco
 read_sdc $::env(SDC_SHIFT)
 read_stage_parasitics $::env(BLOCK_DIR)/reports/eco_router.spef {slow fast}
 report_hold eco_shift
+unset_case_analysis [get_ports scan_en]
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit with scan_en free"
