@@ -128,3 +128,5 @@ lfc_top_extraction_1,lfc_top,eco,-6.9,not recorded,6.9,0,not run,not recorded,2a
 lfc_top_eco_19,lfc_top,eco,8.3,0.0,7.2,0,0,not recorded,0b751c8,ECO round on routing run 15 in a scratch build at four threads with the rebuilt bank views and the new extraction: start -4.2 ps setup and +7.1 ps hold; slew repair on the 4 nets over the limit alone (4 resized and 11 buffers) left 0 pins over it where a repair on the whole top had resized 8780 cells and buffered 9142 nets; 986 nets routed again with 0 router violations
 lfc_top_place_20,lfc_top,route,-150.4,-12103.2,8.2,9769,92748,not recorded,0b751c8,trial of global placement with -keep_resize_below_overflow 0 from routing run 17's power grid at four threads: 64330 cells placed against 69558 and setup +50.1 ps against +59.0 ps at placement with no overflow; at the route stage's global route 9769 gcell edges over against 19 and setup -150.4 ps after repair; rejected
 ci_7,ci,ci,not run,not run,not run,not run,not run,not recorded,8c3c25c,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1024 s
+lfc_top_eco_21,lfc_top,eco,17.6,0.0,6.4,0,0,not recorded,0661efe,ECO round on routing run 17 from the release run's routed database in a scratch build at eight threads: the held port buffer of scan_out[35] freed for the slew repair and the scan enable tree repaired with scan_en free (34 pins over before the split); 920 nets routed again with 0 router violations
+lfc_top_signoff_10,lfc_top,eco,17.6,0.0,6.4,0,not run,not recorded,0661efe,sign-off with --only electrical slack on lfc_top_eco_21: electrical 13 of 13 and slack 36 of 36 pass; no pin over 320 ps (worst 302.6 ps at SS); the other checks not run
