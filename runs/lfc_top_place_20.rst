@@ -43,5 +43,12 @@ because it had been started. The placer's kept buffers spread the cells
 along the long delivery nets before legalization, where the later repair
 puts the same buffers into a placement that has no room made for them.
 
+A third placement (c) set the threshold to 0.3, so that only the timing
+passes below 30% overflow would keep their buffers. It gave the flow's
+placement exactly (69,558 cells, the same buffer area, and at the route
+stage the same 19 edges over and -30.9 ps): all five timing passes still ran
+as real ones, the first of them at 34.7% overflow. It was stopped at
+detailed routing.
+
 What was not run: a placement that keeps the placer's buffers on long nets
 only, and (b) with a lower density target to make that room.

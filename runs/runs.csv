@@ -130,3 +130,4 @@ lfc_top_place_20,lfc_top,route,-150.4,-12103.2,8.2,9769,92748,not recorded,0b751
 ci_7,ci,ci,not run,not run,not run,not run,not run,not recorded,8c3c25c,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1024 s
 lfc_top_eco_21,lfc_top,eco,17.6,0.0,6.4,0,0,not recorded,0661efe,ECO round on routing run 17 from the release run's routed database in a scratch build at eight threads: the held port buffer of scan_out[35] freed for the slew repair and the scan enable tree repaired with scan_en free (34 pins over before the split); 920 nets routed again with 0 router violations
 lfc_top_signoff_10,lfc_top,eco,17.6,0.0,6.4,0,not run,not recorded,0661efe,sign-off with --only electrical slack on lfc_top_eco_21: electrical 13 of 13 and slack 36 of 36 pass; no pin over 320 ps (worst 302.6 ps at SS); the other checks not run
+lfc_top_place_21,lfc_top,global route,-30.9,-2829.1,not recorded,28,not run,not recorded,0b751c8,trial of global placement with -keep_resize_below_overflow 0.3 from routing run 17's power grid at four threads: the same placement as the flow's (69558 cells) and the same global route at the route stage; all five timing passes stayed real; stopped at detailed routing
