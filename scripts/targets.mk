@@ -52,6 +52,16 @@ $(addprefix flat-bank-,$(FLAT_RUNS)): flat-bank-%:
 	  $(call run_layout,$(FLAT_DIR)/bank_$(subst -,_,$*).log,scripts/flat_timing.tcl)
 	@grep '^flat:' $(FLAT_DIR)/bank_$(subst -,_,$*).log
 
+# Time the delivery ready paths from each cluster's clC_dlv_ready at SS, as sign-off times the top
+READY_DIR := $(TARGETS_DIR)/ready
+.PHONY: ready-paths
+ready-paths:
+	@mkdir -p $(READY_DIR)
+	@export READY_CORNER=SS READY_LIBS='$(LIBS_SLOW)' MACRO_LIBS='$(TOP_MACRO_LIBS)' BANK_LIB=$(BANK_LIB_SLOW) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/SS.spef TOP_SDC=$(FLAT_SDC_DIR)/lfc_top_func.sdc; \
+	  $(call run_layout,$(READY_DIR)/ready_SS.log,scripts/ready_paths.tcl)
+	@grep '^ready:' $(READY_DIR)/ready_SS.log
+
 # Measure the design targets that sign-off does not judge
 # They read both levels' final DEFs, the flat timing figures and each level's sign-off report, so run
 # flat-timing first.
