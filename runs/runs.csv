@@ -76,10 +76,10 @@ lfc_top_signoff_1,lfc_top,route,-39.2,-1874.0,-95.0,0,2004,not recorded,64aa006,
 lfc_top_cts_23,lfc_top,cts,6.3,0.0,14.7,not run,not run,10554,uncommitted,scratch on placement 19 with the net naming fix and repair_design after the gate split (314 buffers in 288 nets); registers 363.2 to 484.0 ps; taps 2.9 ps apart at SS and 2.3 at FF; 8337 hold buffers 6.11%; not routed
 lfc_bank_signoff_9,lfc_bank,eco,6.5,0.0,6.2,0,0,4771,ae45b62,whole sign-off on the same ECO stage after the bench tracker fix: SIGNOFF PASS with 27 checks; gatesim 22 of 22; drop 0.41%; utilization 56.1%
 lfc_top_route_5,lfc_top,route,-10.1,-20.4,-6.9,0,1334,not recorded,40a7cee,clock run 23 on placement 19 (hold +14.7 ps after the tree; 8337 hold buffers 6.11%); detailed router capped at 1500 s left 1334 violations mostly on M4; slack is the repair on global routes; extraction refuses the layout
-lfc_top_signoff_3,lfc_top,route,36.6,0.0,-7.0,0,1334,not recorded,40a7cee,sign-off timing and flat timing on route 5: sign-off setup met and hold -2.3 ps at FF on one scan path; flat setup +36.6 ps and hold -0.9 ps at SS and -7.0 ps at FF; skew 132.6 ps; 1381 partition budgets missed, mostly the banks' minimum output delays
+lfc_top_signoff_3,lfc_top,route,36.6,0.0,-7.0,0,1334,not recorded,40a7cee,"sign-off timing and flat timing on route 5: sign-off setup met and hold -2.3 ps at FF on one scan path; flat setup +36.6 ps and hold -0.9 ps at SS and -7.0 ps at FF; skew 132.6 ps; 1381 partition budgets missed, mostly the banks' minimum output delays"
 lfc_top_signoff_2,lfc_top,route,-41.0,-2071.0,-92.6,0,2004,not recorded,9654a9f,whole sign-off on route 4 with the H-tree nets renamed in a DEF copy: size design placement bench coverage rtl grid macros corners gatesim pass; ir 10.2% VDD and 5.4% VSS; lvs cell check fails on the mirrored banks; routing and drc had not reported at the end of the session
 lfc_top_lvs_1,lfc_top,route,not run,not run,not run,0,1334,not recorded,a839efc,lvs alone on route 5 streamed with every LEF named in full: the mirrored bank copies now at their places; lfc_bank still not drawn as in its GDS so nothing traced
-ci_2,ci,ci,not run,not run,not run,not run,not run,not recorded,0d7d982,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1100 s (run 1 at 9880e6d failed only the top chain shift, since moved to make signoff)
+ci_2,ci,ci,not run,not run,not run,not run,not run,not recorded,0d7d982,".ci/run in a fresh clone with HOME unset: 12 steps pass in 1100 s (run 1 at 9880e6d failed only the top chain shift, since moved to make signoff)"
 lfc_top_lvs_2,lfc_top,route,not run,not run,not run,0,1334,not recorded,65643e8,lvs alone on route 5 streamed with the kit-cell merge fix: lfc_bank now equals its GDS and the cell check passes; traced with 0 opens of 74064 nets and 106 shorts; the named shorts are the router's own Short markers
 lfc_top_cts_24,lfc_top,cts,21.2,0.0,14.8,not run,not run,10671,uncommitted,M8 and M9 2 um at 6 um with eight-row stacks; comb finger 0.58 um from the pin edge; rows inset two rows at the north and south edges; registers 367.6 to 469.7 ps; 8461 hold buffers 6.03%
 lfc_top_route_6,lfc_top,route,-8.1,-14.6,-11.7,0,7280,not recorded,uncommitted,on clock run 24; none of the violations at the macros' pin edges or the die edges; all in the vertical arm where the stacks to the dense M8 close about a fifth of M6; not converging (3919 then 7494 to 7280) and stopped
@@ -107,7 +107,7 @@ lfc_top_eco_15a,lfc_top,eco,61.9,0.0,-21.3,0,28658,not recorded,c2f6b00,first EC
 lfc_top_eco_15,lfc_top,eco,-2.3,-2.3,10.8,0,0,47985,1a1dc84,ECO round with setup repaired only where it misses and unchanged cells locked: nothing to repair and 0 nets rerouted; the route of run 15 kept as it is; slack is the round's last timing on the flow's extraction
 lfc_top_route_16,lfc_top,route,-1.4,-1.4,6.3,25,201,47729,a14702e,run 15 with 2.0 um M8 straps for the drop on VSS; 5843 hold buffers; the router stalled at 143 to 201 violations in x 90 to 110 um and y 140 to 160 um beside u_bank0 and was stopped; slack is the repair on global routes; not kept
 lfc_top_ir_1,lfc_top,ir,not run,not run,not run,0,not run,not recorded,59898f9,sign-off's drop script on routing run 13 with one resistance scaled at a time: VSS 2.06% as it is; M5 halved 1.63%; M8 halved 1.81%; M8 at 0.8 1.97%; stacks halved 1.92%; M9 halved 1.94%; V8 halved 2.03%
-bench_mutants_1,lfc_top bench,bench,not run,not run,not run,0,not run,not recorded,bf4edcc,the top's four surviving mutants (lfc_top_signoff_6) applied by hand to scratch copies: all eleven runs still pass on each; a double-error sweep over every codeword bit of every word of every bank added to the ecc run kills a neighbouring mutant of survivor 13 but not 13 itself, which no stored word can reach; 96 and 11 are not visible at the pins and 9 needs 2^21 events
+bench_mutants_1,lfc_top bench,bench,not run,not run,not run,0,not run,not recorded,bf4edcc,"the top's four surviving mutants (lfc_top_signoff_6) applied by hand to scratch copies: all eleven runs still pass on each; a double-error sweep over every codeword bit of every word of every bank added to the ecc run kills a neighbouring mutant of survivor 13 but not 13 itself, which no stored word can reach; 96 and 11 are not visible at the pins and 9 needs 2^21 events"
 lfc_bank_signoff_11,lfc_bank,eco,6.5,0.0,6.2,0,0,2663.87,59898f9,whole sign-off with --record on the frozen limits (0.5% drop share and the 9100 um2 outline goal): SIGNOFF PASS with 27 checks; die 9019 um2; drop 0.41%
 lfc_top_signoff_6,lfc_top,route,22.2,0.0,5.1,0,1157,11014.9,59898f9,whole sign-off with --record of routing run 13 (clean checkout of 0730a76): the timing audit finished in 13241 s and the clocks sdc constrained and exceptions checks passed; levels and ir failed because the bank's run started alongside and the top found no bank run (partitions at 0 mW); routing 1157 markers (604 at the 128x64 pin edges); 78 LVS shorts; the top's first figures row
 lfc_top_signoff_7,lfc_top,eco,8.3,0.0,6.5,0,0,11150,48ff444,partial sign-off of routing run 15 with its ECO round on sign-off's parasitics (70 nets rerouted and M8 widened to 2.0 um): routing LVS and drop clean (1.89% and 1.97%); DRC clean on 130 of 650 windows; timing met at SS TT FF in both modes; 55 pins over the slew limit at SS; the audit checks and the RTL-level checks not run
@@ -131,3 +131,8 @@ ci_7,ci,ci,not run,not run,not run,not run,not run,not recorded,8c3c25c,.ci/run 
 lfc_top_eco_21,lfc_top,eco,17.6,0.0,6.4,0,0,not recorded,0661efe,ECO round on routing run 17 from the release run's routed database in a scratch build at eight threads: the held port buffer of scan_out[35] freed for the slew repair and the scan enable tree repaired with scan_en free (34 pins over before the split); 920 nets routed again with 0 router violations
 lfc_top_signoff_10,lfc_top,eco,17.6,0.0,6.4,0,not run,not recorded,0661efe,sign-off with --only electrical slack on lfc_top_eco_21: electrical 13 of 13 and slack 36 of 36 pass; no pin over 320 ps (worst 302.6 ps at SS); the other checks not run
 lfc_top_place_21,lfc_top,global route,-30.9,-2829.1,not recorded,28,not run,not recorded,0b751c8,trial of global placement with -keep_resize_below_overflow 0.3 from routing run 17's power grid at four threads: the same placement as the flow's (69558 cells) and the same global route at the route stage; all five timing passes stayed real; stopped at detailed routing
+lfc_bank_signoff_12,lfc_bank,eco,6.6,0.0,8.2,0,0,2663,0b751c8,first clean-checkout make signoff for release 1.0 (stopped at the session's end before the top's timing audit): bank SIGNOFF PASS with 27 checks; drop 0.41% on VDD and 0.32% on VSS; 16085 cells placed; power 67.3 mW
+lfc_top_route_17,lfc_top,route,12.0,0.0,10.4,0,0,not recorded,0b751c8,routing run of the same clean-checkout make signoff at four threads: setup -30.9 ps on global routes after repair; 0 router violations; route stage +12.0 ps setup and +10.4 ps hold on the router's extraction
+lfc_top_eco_20,lfc_top,eco,not recorded,0.0,not recorded,0,0,not recorded,0b751c8,ECO round of the same run on routing run 17: start +18.7 ps setup and +6.3 ps hold; 899 nets routed again with 0 router violations; the held port buffer of scan_out[35] left 1 pin over the slew limit
+lfc_top_signoff_9,lfc_top,eco,not recorded,0.0,not recorded,0,0,not recorded,0b751c8,whole sign-off of lfc_top_eco_20 in the same run: 21 checks passed and electrical failed (3 pins over 320 ps at SS: scan_enable60278/A 453.8 ps and port_buffer21377/Y 374.3 ps); the four timing audit checks and levels goals record were still running when the session ended and gave no verdict
+lfc_top_flat_6,lfc_top,eco,5.1,0.0,6.4,0,0,not recorded,0b751c8,flat timing on lfc_top_eco_20 with the flow's extraction: setup +5.1 ps at SS and +193.5 ps at FF; hold +35.7 ps at SS and +6.4 ps at FF; 47 of 5624 partition budgets missed at SS (out_* maximum delays; worst u_bank1/out_port[1] 794.1 ps against 650 ps); insertion 408.5 ps and skew 79.0 ps at SS
