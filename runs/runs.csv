@@ -138,3 +138,4 @@ lfc_top_signoff_9,lfc_top,eco,not recorded,0.0,not recorded,0,0,not recorded,0b7
 lfc_top_flat_6,lfc_top,eco,5.1,0.0,6.4,0,0,not recorded,0b751c8,flat timing on lfc_top_eco_20 with the flow's extraction: setup +5.1 ps at SS and +193.5 ps at FF; hold +35.7 ps at SS and +6.4 ps at FF; 47 of 5624 partition budgets missed at SS (out_* maximum delays; worst u_bank1/out_port[1] 794.1 ps against 650 ps); insertion 408.5 ps and skew 79.0 ps at SS
 lfc_top_budgets_2,lfc_top,eco,15.4,0.0,10.3,0,0,not recorded,166ba64,"trial in a scratch clone at four threads, not in the flow: the bank's out_* budget raised from 650 to 800 ps; bank ECO +0.4 ps setup; top global route 101 edges over by 147 tracks, route 68 router violations and ECO 0; flat func SS: setup +5.0 ps, every out_* budget held, 3 other budgets missed (sr_chan[0] 671.6 ps against 650 ps), skew 103.6 ps against 100 ps; 21 pins over the slew limit; rejected"
 lfc_top_budgets_3,lfc_top,global route,-15.5,-16.4,-1.6,68,not run,not recorded,18b59c0,trial on lfc_top_budgets_2's bank with the top's flow timed on the budget view (scripts/budget_view.py): placement +37.4 ps and CTS +26.2 ps; global route 57 edges over by 81 tracks at (120 140) um; detailed routing did not converge (323 rising to 6535 and a restart at 118358 after the routed repair buffered 7091 nets) and was stopped
+ci_8,ci,ci,not run,not run,not run,not run,not run,not recorded,1e1ba38,.ci/run in a fresh clone with HOME unset: 12 steps pass in 896 s
