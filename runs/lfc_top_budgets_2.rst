@@ -9,7 +9,8 @@ routing run 17 with ECO round lfc_top_eco_20, commit 0b751c8) missed 47 of
     flat: budget u_bank1 MY worst output/max {out_* sr_* ev_*} out_port[1] 794.1 ps against 650.0 ps, margin -144.1 ps
 
 Earlier flat checks had missed the same class (60 ports in lfc_top_flat_3,
-46 in lfc_top_flat_5). Two trials were run in a scratch clone of commit 166ba64 at four
+46 in lfc_top_flat_5). Release 1.0's (lfc_top_flat_7, commit 166ba64) missed
+48, worst again ``u_bank1/out_port[1]`` at 794.1 ps. Two trials were run in a scratch clone of commit 166ba64 at four
 threads, beside the release run. Neither is part of the flow, and the
 release keeps the budgets of the specification.
 
@@ -28,10 +29,11 @@ paths from a bank's egress register cross the arm before that logic.
 
 The partition leaves its outputs early: its egress registers drive the pins
 directly, and the view's clock-to-output arc of ``out_port[1]`` at SS is
-237.5 ps from the partition's clock pin, of which about 193 ps is its own
-clock latency to its flops (the flat check's mean of 353.0 ps less the tap
-at 160.0 ps). So a bank output uses about 45 ps of the 320 ps that the
-650 ps budget leaves it, and the flat path meets. The top's layout flow
+237.5 ps from the partition's clock pin at its least slew and load, of which
+about 161 ps is its own clock latency to its flops (on the release layout,
+the flat check's mean of 348.7 ps for ``u_bank1`` less its tap at
+187.6 ps). So a bank output uses about 76 ps of the 320 ps that the 650 ps
+budget leaves it, and the flat path meets. The top's layout flow
 times the partitions by these real views, so nothing holds it to the
 budget: it spends on its own wires what the partition leaves.
 

@@ -139,3 +139,11 @@ lfc_top_flat_6,lfc_top,eco,5.1,0.0,6.4,0,0,not recorded,0b751c8,flat timing on l
 lfc_top_budgets_2,lfc_top,eco,15.4,0.0,10.3,0,0,not recorded,166ba64,"trial in a scratch clone at four threads, not in the flow: the bank's out_* budget raised from 650 to 800 ps; bank ECO +0.4 ps setup; top global route 101 edges over by 147 tracks, route 68 router violations and ECO 0; flat func SS: setup +5.0 ps, every out_* budget held, 3 other budgets missed (sr_chan[0] 671.6 ps against 650 ps), skew 103.6 ps against 100 ps; 21 pins over the slew limit; rejected"
 lfc_top_budgets_3,lfc_top,global route,-15.5,-16.4,-1.6,68,not run,not recorded,18b59c0,trial on lfc_top_budgets_2's bank with the top's flow timed on the budget view (scripts/budget_view.py): placement +37.4 ps and CTS +26.2 ps; global route 57 edges over by 81 tracks at (120 140) um; detailed routing did not converge (323 rising to 6535 and a restart at 118358 after the routed repair buffered 7091 nets) and was stopped
 ci_8,ci,ci,not run,not run,not run,not run,not run,not recorded,1e1ba38,.ci/run in a fresh clone with HOME unset: 12 steps pass in 896 s
+lfc_top_ready_1,lfc_top,eco,20.4,0.0,not run,0,0,not recorded,166ba64,make ready-paths (commit a1296ac) on release 1.0's layout (routing run 17 with lfc_top_eco_22; the flow's extraction; the bank's views): clC_dlv_ready paths of clusters 0 to 3 meet setup at SS by 20.4 32.6 27.4 and 28.7 ps; 9 to 11 cells with 2 logic gates; 137.0 ps of hold buffers on cluster 0's
+lfc_bank_signoff_13,lfc_bank,eco,6.6,0.0,8.2,0,0,2663,166ba64,release 1.0: make signoff from a clean checkout; bank rebuilt in 158 s; SIGNOFF PASS with 27 checks and figures recorded; drop 0.41% on VDD and 0.32% on VSS; 16085 cells placed; power 67.3 mW; the same figures as lfc_bank_signoff_12
+lfc_top_eco_22,lfc_top,eco,11.8,0.0,10.4,0,0,not recorded,166ba64,release 1.0's ECO round on routing run 17 at four threads: the figures of lfc_top_eco_21 at eight threads (34 scan-tree pins and scan_out[35] over the slew limit before; 621 buffers on the scan enable; 920 nets routed again with 0 router violations; 0 pins over the slew limit with scan_en free)
+lfc_top_signoff_11,lfc_top,eco,17.6,0.0,6.4,0,0,11569,166ba64,release 1.0: whole sign-off with --record: SIGNOFF PASS with 28 checks; timing audit finished in 2 h 35 min; drop 1.89% and 1.97%; DRC on 130 of 650 windows with no marker beyond a stock block's; no slew pin over (worst 302.6 ps); 71308 cells placed; power 341.6 mW with the partitions; four mutant survivors
+lfc_top_flat_7,lfc_top,eco,-1.5,-1.5,6.4,0,0,not recorded,166ba64,release 1.0's flat timing and targets: setup -1.5 ps at SS in func on scan_out[33] (sign-off +51.8 ps on the same path) and +194.3 ps at FF; hold +35.7 ps at SS and +6.4 ps at FF; 48 of 5624 budgets missed at SS (out_* maximum; worst u_bank1/out_port[1] 794.1 ps against 650 ps) and none at FF; 18 of 18 targets pass (drop sums 2.297% and 2.287%; cells 135648; skew 79.0 ps)
+release_1,both,release,not recorded,not recorded,not recorded,0,0,not recorded,166ba64,make signoff from a clean checkout of commit 166ba64 in 12904 s: both levels SIGNOFF PASS; handoff targets scan shifts and xcheck pass; flat timing fails (48 budgets and 1.5 ps of setup at SS); runs/release_1.rst
+lfc_bank_release_1,lfc_bank,eco,6.6,0.0,8.2,0,0,2663,166ba64,signoff run --release on a copy of release 1.0's build: SIGNOFF PASS with 28 checks (record passes)
+lfc_top_release_1,lfc_top,eco,17.6,0.0,6.4,0,0,11569,166ba64,signoff run --release on a copy of release 1.0's build taken before the top's figures were recorded: SIGNOFF FAIL on record alone (cell_area_um2 11569 and power_mw 341.61 against the old row's 11015 and 71.101); the other 28 checks pass; not run again
