@@ -6,7 +6,7 @@ that each received only the requirements and the plan. Each reading worked
 concrete cases through the design and recomputed its budgets, and reported
 only faults that it could show with a failing case. Findings R1 to R14 come
 from that review. Cases C1 to C5 came later from a second reading of the
-plan. The fixes are part of the specification and the interface document.
+plan, not from setting the pipelines to the cycle. The fixes are part of the specification and the interface document.
 
 Bench runs are named by their test (``+test=NAME``). Layout runs are named
 by their stage. A run marked planned has not been run yet, and its results
@@ -30,14 +30,16 @@ will be entered in the run table when it has.
        directly, as a stated exception to the port register rule. About
        440 ps remain for the buffer tree to 332 flops.
      - ``+test=workload`` rate figures, ``+test=stalls`` with ready toggled
-       every cycle (both pass, sign-off run lfc_bank_signoff_9). Routed
-       timing at SS in openroad, on sign-off's netlist and parasitics of
-       routing run 13 (run lfc_top_signoff_6): the worst paths from ``cl0_dlv_ready`` to
-       ``cl3_dlv_ready`` meet setup by 43.1, 56.2, 22.2 and 94.0 ps, through
-       10 or 11 cells to an output register, 3 or 4 of them logic gates and
-       the rest port, repair and hold buffers. The path from
-       ``cl2_dlv_ready`` is the top's worst, and 146 ps of its 377 ps from
-       the pin to the register are hold buffers
+       every cycle (both pass in the bench checks of release 1.0,
+       lfc_bank_signoff_13 and lfc_top_signoff_11). Routed timing at SS
+       (``make ready-paths``, run lfc_top_ready_1 on the release layout:
+       routing run 17 with ECO round lfc_top_eco_22, the flow's extraction,
+       which is sign-off's, and the bank's views): the worst paths from
+       ``cl0_dlv_ready`` to ``cl3_dlv_ready`` meet setup by 20.4, 32.6, 27.4
+       and 28.7 ps, through 9 to 11 cells to a delivery output register, 2
+       of them logic gates and the rest port, repair and hold buffers. The
+       path from ``cl0_dlv_ready`` is the worst, and 137.0 ps of its delay
+       are hold buffers
    * - R2
      - A replay that restarts at the first line not fully taken sends beat 0
        again after a one-cycle stall. After a long stall it sends a line that
@@ -48,7 +50,7 @@ will be entered in the run table when it has.
        at its accept pointer and restarts there, the bank serves STAGED and
        DELIVERING entries, and each line is released once.
      - ``+test=stalls`` with stalls at each beat, repeated one-cycle stalls
-       and long stalls, checked once and in order (passes, lfc_bank_signoff_9)
+       and long stalls, checked once and in order (passes, lfc_bank_signoff_13)
    * - R3
      - If a channel can queue a second snoop, four channels snooping one
        bank in two cycles leave the last snoop answered after 10 cycles, and
@@ -57,7 +59,7 @@ will be entered in the run table when it has.
      - One unsent snoop per channel with ready low while it is held, and the
        same snoop pipeline depth in every bank.
      - ``+test=snoop_hot``, asserting 7 cycles and per-channel order
-       (passes, worst 7 cycles, lfc_bank_signoff_9)
+       (passes, worst 7 cycles, lfc_bank_signoff_13)
    * - R4
      - Snoops accepted just before a reset are never answered, so every
        later response on that channel belongs to an older snoop. A push or
@@ -67,7 +69,7 @@ will be entered in the run table when it has.
        interface document. A stray beat 1 is dropped and counted.
      - ``+test=reset`` at each pipeline step, with a push, a snoop and a
        register access in the first cycle after reset (passes,
-       lfc_bank_signoff_9). It found that a push port with a full buffer
+       lfc_bank_signoff_13). It found that a push port with a full buffer
        refused the waiting beat 1 in quiesce, fixed in commit 9a3915b
    * - R5
      - Four producers that push to one bank or one consumer in the same
@@ -78,7 +80,7 @@ will be entered in the run table when it has.
        cycle, descriptor straight into a free head register), so four lines
        take at most 16.
      - ``+test=collide`` on one bank and on one consumer channel (passes,
-       worst 16 cycles, lfc_bank_signoff_9)
+       worst 16 cycles, lfc_bank_signoff_13)
    * - R6
      - The centre of the cross has too few tracks for the buses that cross
        it, and the crossbars would need 177% of its area.
@@ -102,7 +104,7 @@ will be entered in the run table when it has.
        floorplan check passed, trial global route with no edge over its
        real capacity. The compacted floorplan (run lfc_bank_place_5, 8 um
        pin channels and a 13 um exit) routed with no router violation, and
-       the bank passes sign-off (lfc_bank_signoff_9)
+       the bank passes sign-off (lfc_bank_signoff_13, release 1.0)
    * - R8
      - A flop behind a clock gate sees no edge during reset, so a table
        entry can stay STAGED and answer RETRY forever.
@@ -117,7 +119,7 @@ will be entered in the run table when it has.
      - moderate
      - The push beat carries an injection field that the bank applies after
        encoding.
-     - ``+test=ecc`` through the register port (passes, lfc_bank_signoff_9)
+     - ``+test=ecc`` through the register port (passes, lfc_bank_signoff_13)
    * - R10
      - The release reaches the bank after the last beat, so a consumer's
        miss can be answered INFLIGHT after its fill, and a consumer that
@@ -135,8 +137,8 @@ will be entered in the run table when it has.
        a rail.
      - Run lfc_bank_place_1: 11 to 13 fingers per net on every macro, so
        every M4 strip has at least 12 cuts. With the M5 straps at 2.7 um
-       the bank's static drop is 0.41% against its 0.7% share
-       (lfc_bank_signoff_9)
+       the bank's static drop is 0.41% against its 0.5% share
+       (lfc_bank_signoff_13)
    * - R12
      - The top's port buffers and stages alone hold about 7,000 flops, so
        the top is 20,000 to 26,000 cells, not 15,000, and eight chains would
@@ -153,8 +155,9 @@ will be entered in the run table when it has.
      - minor
      - ``scan_en`` is not registered. It is buffered and set constant at the
        ports of both levels in each mode.
-     - Scan shift through the bank's eight chains (``make bank-scan-shift``)
-       and the bank's sign-off timing in both modes pass. The top's are open
+     - Scan shift through the bank's eight chains and the top's 48 (its own
+       sixteen and the partitions' 32) (``make bank-scan-shift``, ``make top-scan-shift``) and both levels'
+       sign-off timing in both modes pass (release 1.0, runs/release_1.rst)
    * - R14
      - With ``STAGE_ENTRIES`` set only in the bank, a build at 32 entries
        hands out entries that the bank does not have.
@@ -217,4 +220,6 @@ write timing, the insertion delay (about 430 to 510 ps), the OCV between
 partition port registers and top flops, the tap symmetry in all four
 orientations, the die arithmetic and the pin counts. These figures are
 estimates made by hand, and the macro figures rest on the typical-only SRAM
-model. The routed timing runs will replace them.
+model. Both levels' routed timing at release 1.0 meets at SS, TT and FF
+(lfc_bank_signoff_13, lfc_top_signoff_11); those paths were not compared one
+by one with the estimates above.

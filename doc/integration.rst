@@ -9,12 +9,13 @@ supply and clock, reset and test it, and which views you receive. What the
 ports do cycle by cycle is given in the interface document, and the
 structure, floorplan and clock tree behind them in the specification.
 
-The block is not signed off. The bank partition passed its sign-off, and the
-top is open on the items listed under `Open items`_. The views are built
-from the top's best routed database, routing run 15 with its ECO round
-(commit 9cd690a), which routes without a violation, passes LVS and meets
-sign-off timing and its drop share, so you can start the chip floorplan and
-timing with them. The layout will change where the open items are closed.
+Release 1.0 (commit 166ba64) is signed off: from a clean checkout of that
+commit, ``make signoff`` rebuilt both levels to GDS and both passed their
+whole sign-off (SIGNOFF PASS, lfc_bank_signoff_13 and lfc_top_signoff_11),
+and the views below were built from those databases. Two of the project's
+own flat-timing checks stay open, and are listed with every other open item
+under `Open items`_: 48 partition output budgets, and 1.5 ps of flat setup
+on ``scan_out[33]`` in the functional mode.
 
 Placing the block
 -----------------
@@ -35,8 +36,10 @@ register, test, clock and reset sources to the west.
 Pins by edge
 ~~~~~~~~~~~~
 
-The positions below are those of the abstract of routing run 15, in the
-block's own frame, measured from its south-west corner.
+The positions below were measured on the abstract of routing run 15, in the
+block's own frame, from its south-west corner. The floorplan and pin scripts
+did not change up to release 1.0, whose abstract has the same 2,882 signal
+pins.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -129,15 +132,15 @@ to the block's M9 straps is not part of these figures.
    * - Partition
      - 0.5%
      - 0.41% on VDD, 0.32% on VSS
-     - lfc_bank_signoff_11
+     - lfc_bank_signoff_13
    * - Top
      - 2.0%
      - 1.89% on VDD, 1.97% on VSS, each at a partition's supply pins
-     - lfc_top_signoff_8
+     - lfc_top_signoff_11
    * - Sum
      - 2.5%
-     - 2.30% on VDD, 2.29% on VSS
-     - lfc_top_flat_5 (the target script)
+     - 2.297% on VDD, 2.287% on VSS
+     - lfc_top_flat_7 (the target script)
 
 Clock
 -----
@@ -159,11 +162,11 @@ so you should deliver ``clk`` to the block's pin with the same arrival as to
 the roots of the cluster trees. Use the latencies of the H-tree report
 (``htree_report.txt``, see `Views`_) as the block's clock latency in chip
 timing. The figures below are those of that report, written by ``make
-handoff`` at commit 9cd690a in the functional mode on routing run 15 with
-its ECO round and the bank's ECO round, with the flow's extraction of the
-top and sign-off's of the bank. Flat timing on sign-off's parasitics of both
-levels (lfc_top_flat_5) reads taps within 4.3 ps, insertion 386.2 ps and
-skew 77.8 ps at SS.
+handoff`` in release 1.0's run at commit 166ba64, in the functional mode on
+routing run 17 with ECO round lfc_top_eco_22 and the bank's ECO round, with
+the flow's extraction of the top and sign-off's of the bank (the two are the
+same extraction). Flat timing of the same layouts (lfc_top_flat_7) reads the
+same insertion, 408.5 ps, and skew, 79.0 ps, at SS.
 
 .. list-table:: Clock figures of the hand-off
    :header-rows: 1
@@ -175,27 +178,27 @@ skew 77.8 ps at SS.
      - FF
    * - Tap arrivals, spread over the six taps
      - 15 ps
-     - 4.9 ps
-     - 4.7 ps
+     - 5.7 ps
+     - 5.2 ps
    * - Insertion from ``clk`` to the latest flop or macro clock pin
      - 590 ps at SS
-     - 387.1 ps
-     - 228.9 ps
+     - 408.5 ps
+     - 253.2 ps
    * - Insertion to the earliest flop or macro clock pin
      -
-     - 308.8 ps
-     - 178.6 ps
+     - 329.5 ps
+     - 194.4 ps
    * - Skew across both levels
      - 100 ps
-     - 78.3 ps
-     - 50.3 ps
+     - 79.0 ps
+     - 58.7 ps
 
-At SS the six taps are reached 163.7 to 168.6 ps after ``clk``. The
+At SS the six taps are reached 184.2 to 189.8 ps after ``clk``. The
 earliest pin is a clock pin of a partition macro (in ``u_bank1``), the
 latest a partition macro's at SS and a top flop's at FF, and the top's own
-flops lie at 324.1 to 376.1 ps at SS. The report lists the earliest and latest pin of each
-level and kind. Figures at the macros' clock pins rest on their typical-only
-Liberty, so they are estimates.
+flops lie at 341.8 to 400.8 ps at SS. The report lists the earliest and
+latest pin of each level and kind. Figures at the macros' clock pins rest on
+their typical-only Liberty, so they are estimates.
 
 Reset
 -----
@@ -242,9 +245,10 @@ The block has 48 scan chains. Chains ``8b`` to ``8b+7`` run through
 partition ``u_bankb`` on ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]``,
 and chains 32 to 47 through the top's own flops. The chains are stitched by
 location in the layout, so they exist in the netlist only. The lengths below
-were traced on the final databases of both levels (routing run 15 and the
-bank's ECO round) by ``scripts/scan_chains.tcl``, which found 26,938 scan
-flops in all. An inverting chain shifts out the complement of the data
+were traced on the final databases of both levels (release 1.0: routing
+run 17 with its ECO round, and the bank's ECO round) by
+``scripts/scan_chains.tcl``, which found 26,938 scan flops in all, and
+release 1.0's ``make top-scan-shift`` shifted all 48 chains. An inverting chain shifts out the complement of the data
 shifted into it.
 
 .. list-table:: Scan chains
@@ -324,12 +328,10 @@ run their sign-offs. The tools that run each step are listed in
 ``tools/README.rst``. ``build/handoff/MANIFEST.txt`` names, for each file,
 the stage and commit that made it and whether its timing rests on the
 register files' typical-only Liberty, which makes those figures estimates.
-The hand-off described here was built at commit 9cd690a from routing run 15
-with its ECO round and the bank's ECO round. Its manifest names no commit
-for either database, since that build folder held stages of earlier commits
-(the top's ECO round ran with sign-off's parasitics named on make's command
-line, and the bank was built before its constraints' comments changed); a
-clean-checkout ``make signoff`` names them. The
+The hand-off described here was built by release 1.0's run at commit
+166ba64 from routing run 17 with ECO round lfc_top_eco_22 and the bank's
+ECO round, and its manifest names the commit of each database and file.
+The
 H-tree script itself, ``flow/lfc_top/htree.tcl``, is part of the
 repository.
 
@@ -399,8 +401,8 @@ Open items
 ----------
 
 Each item below is open in ``signoff/pending`` with the figure of the run
-named. Until they are closed the top is not signed off, and the views above
-will change where the layout changes.
+named. None of them is a sign-off check, and the views above will change
+where the layout changes to close them.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -409,30 +411,27 @@ will change where the layout changes.
    * - Item in ``signoff/pending``
      - Figure
    * - ``flat.budgets``
-     - 46 of 5,624 partition port budgets missed at SS in each mode, all
+     - 48 of 5,624 partition port budgets missed at SS in each mode, all
        maximum output delays of ``out_*`` (worst ``u_bank1/out_port[1]``,
-       790.6 ps against 650 ps), while flat setup meets by +17.3 ps. None is
-       missed at FF, and every minimum budget holds (lfc_top_flat_5)
-   * - ``lfc_top:electrical:slew/*``
-     - 6 pins at SS up to 371 ps against 320 ps, and one at TT and FF, at the
-       ends of long nets with weak drivers (lfc_top_signoff_8)
+       794.1 ps against 650 ps). None is missed at FF, and every minimum
+       budget holds (lfc_top_flat_7). The block's own paths meet; the miss
+       matters only if you time a partition apart from the top with these
+       budgets
+   * - ``flat.scan_out_setup``
+     - Flat setup -1.5 ps at SS in the functional mode on ``scan_out[33]``,
+       which sign-off's timing of the block meets by +51.8 ps; the two take
+       the port budget's reference from different registers (lfc_top_flat_7)
    * - ``drc.whole_layout``
-     - Sign-off's deck checks 130 of the top's 650 windows, drawn anew each
-       run, and found no marker beyond a stock block's in two draws
-       (lfc_top_signoff_8, and lfc_top_signoff_7 with a second seed). The
-       whole die was not checked
+     - Sign-off's deck checks 130 of the block's 650 windows of 10 um, drawn
+       anew each run, and has found no marker beyond a stock block's in three
+       draws (lfc_top_signoff_11, lfc_top_signoff_8, and lfc_top_signoff_7
+       with a second seed). The whole die was not checked by the deck; the
+       router's own rule check covers the whole die's wiring
    * - ``top.placement_buffers``
-     - Global placement's timing mode keeps 12,501 buffers in the top; a
-       setting that drops them has not been tried (lfc_top_cells_1)
-   * - ``lfc_top:record:*``
-     - The top's figures row is of routing run 13 (lfc_top_signoff_6), with
-       the partitions' power left out; routing run 15 has had partial runs
-       only
+     - Global placement's timing mode keeps about 12,500 buffers in the top;
+       two settings that drop them were tried and rejected (lfc_top_place_20,
+       lfc_top_place_21)
    * - ``bench.mutant_survivors``
-     - Four mutants of the top's draw survive the bench; three change nothing
-       seen at the pins and one needs 2^21 events (bench_mutants_1)
-   * - ``flow.eco_extraction``
-     - On the flow's own extraction the ECO round read setup +61.9 ps and
-       hold -21.3 ps on routing run 15, where sign-off's parasitics read
-       -2.5 ps and +6.9 ps. The final round ran on sign-off's parasitics, so
-       a clean-checkout build would leave that setup miss (lfc_top_route_15)
+     - Four mutants of the top's draw survive the bench; one is reached by no
+       stored word, two change nothing seen at the pins and one needs 2^21
+       events (bench_mutants_1, lfc_top_signoff_11)

@@ -11,20 +11,21 @@ placed four times under a top (`lfc_top`) that holds the crossbars, the
 descriptor queues (two 128x64 register files), the snoop router, the register
 port and the H-tree.
 
-![Routed lfc_top, routing run 15](doc/images/lfc_top.png)
+![Routed lfc_top of release 1.0](doc/images/lfc_top.png)
 
-The routed top of routing run 15 with its ECO round (commit 9cd690a), drawn
-by `flow/draw.tcl` (`make top-picture`). The supply nets with the grid's
-straps, the fill and the taps are left out, and of the wiring only M6 (grey)
-and M7 (pink) are drawn, faintly. Registers and clock gates are yellow,
-buffers and inverters cyan and other logic green. The four partitions, drawn
-as their abstracts, sit in a 2x2 around the central cross and are covered by
-the M7 buses between the two halves. The two `fakeregfile_128x64`
-descriptor macros stand in the vertical arm north and south of the centre.
-The cluster ports are on the north and south edges, the snoop channels on
-the east and the register port, scan, clock and reset on the west.
+The routed top of release 1.0 (routing run 17 with ECO round
+lfc_top_eco_22, commit 166ba64), drawn by `flow/draw.tcl` (`make
+top-picture`) from that run's database. The supply nets with the grid's straps, the fill and the taps
+are left out, and of the wiring only M6 (grey) and M7 (pink) are drawn,
+faintly. Registers and clock gates are yellow, buffers and inverters cyan and
+other logic green. The four partitions, drawn as their abstracts, sit in a
+2x2 around the central cross and are covered by the M7 buses between the two
+halves. The two `fakeregfile_128x64` descriptor macros stand in the vertical
+arm north and south of the centre. The cluster ports are on the north and
+south edges, the snoop channels on the east and the register port, scan,
+clock and reset on the west.
 
-![Where the arms cross, routing run 15](doc/images/lfc_top_cross.png)
+![Where the arms cross, release 1.0](doc/images/lfc_top_cross.png)
 
 The central 70 x 70 um of the same layout, where the two arms cross. The
 ingress arbiter, the free lists and the snoop router fill the square fence at
@@ -33,62 +34,83 @@ along the partitions' edges.
 
 ## Status
 
-The bank partition is signed off: `signoff run signoff/lfc_bank.toml` gave
-SIGNOFF PASS, last on the frozen limits in run lfc_bank_signoff_11 (27
-checks, commit 59898f9) and on the new scan budgets in run
-lfc_bank_budgets_1 (29 checks, commit 8fd724a, the bank rebuilt byte for
-byte). The top is not signed off, so the block is not signed off.
+The block is signed off. Release 1.0's clean-checkout `make signoff` at
+commit 166ba64 gave SIGNOFF PASS at both levels: `lfc_bank` with 27 checks
+(lfc_bank_signoff_13) and `lfc_top` with 28, its timing audit included
+(lfc_top_signoff_11). `signoff run --release` passed at `lfc_bank` (28
+checks). At `lfc_top` it ran on a copy of the build taken before the top's
+figures were recorded, so its record check compared them with the old row
+of routing run 13 and failed on cell area and power (11,569 against 11,015
+um2, and 341.6 mW with the partitions against 71.1 mW without them); its
+other 28 checks passed, and a second release run, which takes about 2 hours
+45 minutes, has not been made.
 
-The top now routes without a router violation (routing run 15). Its ECO
-round, on sign-off's parasitics, repairs the last setup miss, widens the M8
-straps without moving a wire and splits the scan enable's wide leaves. On
-that layout (run lfc_top_signoff_8 at commit 9cd690a, every check but the
-timing audit's four and the RTL-level bench checks) sign-off passes routing,
-LVS, timing at SS, TT and FF in both modes and static drop, flat timing meets
-setup and hold at SS and FF in both modes, and every clock target is met.
-The top is open on the maximum output budgets of 46 partition ports at SS,
-the slew of 6 pins, and on a whole recorded sign-off of this layout. The
-last whole run, lfc_top_signoff_6 at commit 59898f9, was of routing run 13:
-its timing audit finished after 3 hours 40 minutes, the clocks, sdc,
-constrained and exceptions checks passed, and it wrote the top's first
-figures row. Every miss is listed in `signoff/pending` with its figure. RTL
-is frozen at commit e52d6be (see below).
+Two of the project's own checks are not met, and release 1.0 is made with
+them open in `signoff/pending`. The flat budget check misses 48 of the
+partitions' port budgets at SS in each mode (of 5,624 in the functional mode
+and 5,752 in shift), every one a maximum output delay of `out_*` (worst `u_bank1/out_port[1]`, 794.1 ps against 650 ps):
+the top's layout is timed with the partitions' real views, which leave their
+outputs early, and it spends the difference on the wires and logic before
+the delivery ports. Flat timing of both levels also misses setup by 1.5 ps at
+SS on the top's own `scan_out[33]` in the functional mode, a path that
+sign-off's timing of the top meets by +51.8 ps: both take the output budget
+from the register at the mean clock arrival, and the flat design's mean
+counts the partitions' flops too, so the two take the budget from different
+registers, and the flat one leaves the path 53.3 ps less.
+Every other target in the table is met.
 
-Figures are from the runs named in the table, which are listed in
-`runs/runs.csv` with a record of each deciding run in `runs/`. The README's
-figures were collected at commit 09e78df, and the layout they describe is
-that of commit 9cd690a's flow with its ECO round run on sign-off's
-parasitics (`TOP_ECO_SPEF_DIR`), as `runs/lfc_top_signoff_7.rst` and
-`runs/lfc_top_signoff_8.rst` describe.
+The figures below come from release 1.0's run at commit 166ba64, recorded in
+`runs/release_1.rst`. The commits after it add the records of that run and
+of the trials beside it, the documents' figures, `make ready-paths`,
+`scripts/budget_view.py` and the top's stage dependencies on the partition's
+views; none of them changes the RTL, the constraints or a layout script.
+
+## Release 1.0
+
+Release 1.0 is commit 166ba64. From a clean checkout of that commit, `make
+signoff` rebuilt both levels from RTL to GDS at four threads, ran each
+level's whole sign-off with `--record`, built the hand-off views and ran the
+project's own checks; `runs/release_1.rst` records it step by step, and
+every figure in the table below comes from it unless its row names another
+run.
 
 ## Targets
 
-| Target | Limit | Measured | Run (commit) | State |
+Runs of release 1.0 at commit 166ba64: bank sign-off lfc_bank_signoff_13,
+routing run 17 rebuilt with ECO round lfc_top_eco_22, top sign-off
+lfc_top_signoff_11, flat timing lfc_top_flat_7 and the target script's run
+on them.
+
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.5 ps at SS, hold +6.2 ps at FF | lfc_bank_budgets_1 (8fd724a) | met |
-| Top timing with the bank's views, both modes | >= 0 | setup +8.7 ps at SS, hold +6.5 ps at FF and +32.2 ps at SS | lfc_top_signoff_8 (9cd690a) | met |
-| Flat timing across both levels, both modes, SS and FF | >= 0 | setup +17.3 ps at SS and +187.2 ps at FF; hold +32.1 ps at SS and +6.8 ps at FF | lfc_top_flat_5 on lfc_top_signoff_8 | met |
-| Hold on partition-to-top paths, both modes | >= 0 | +55.0 ps | lfc_top_flat_5 | met |
-| Partition budgets in all four placements | every port | 46 of 5,624 missed at SS, all maximum output delays of `out_*` (worst 790.6 ps against 650 ps); none at FF; every minimum budget holds | lfc_top_flat_5 | open |
-| H-tree tap arrivals, SS and FF | within 15 ps | 4.3 ps and 4.1 ps | lfc_top_flat_5 | met |
-| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 386.2 ps | lfc_top_flat_5 | met |
-| Skew across both levels | <= 100 ps | 77.8 ps at SS, 55.8 ps at FF | lfc_top_flat_5 | met |
-| Hold buffers, share of cell area | < 8% at each level | bank 6.64%, top 5.45% | lfc_top_flat_5 | met |
-| SLVT share of cells | <= 32% | bank 2.3%, top 9.8%, all 6.2% | lfc_top_flat_5 | met |
-| Partition utilization | 54% | 56.1% | lfc_bank_signoff_11 | met, within the check's 3 points |
-| Outline | bank <= 9,100 um2, top <= 62,000 um2 | bank 9,019 um2 (90.8 x 99.4 um), top 61,785 um2 (242.4 x 254.9 um) | lfc_bank_signoff_11, lfc_top_signoff_6 | met |
-| Plain channels | <= 12 um | 10.82 um | lfc_top_flat_5 | met |
-| Static IR drop, bank share | <= 0.5% | 0.41% | lfc_bank_signoff_11 | met |
-| Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; with the bank's 0.41% and 0.32%, 2.30% and 2.29% | lfc_top_signoff_8, lfc_top_flat_5 | met |
-| Routing and LVS | clean | bank clean; top 0 router violations, LVS clean | lfc_top_signoff_8 | met |
-| DRC | no class beyond a stock block's | bank clean; top: no marker beyond a stock block's on the 130 of 650 windows that each run draws (lfc_top_signoff_8, and a second draw of lfc_top_signoff_7) | lfc_top_signoff_8 | met on the windows checked |
-| Slew, capacitance, fanout | Liberty's | bank met; top 6 pins over 320 ps at SS, up to 371 ps, and 1 at TT and FF | lfc_top_signoff_8 | open at the top |
-| Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench workload (lfc_top_signoff_6) | met |
+| Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.6 ps at SS, hold +8.2 ps at FF | lfc_bank_signoff_13 | met |
+| Top timing with the bank's views, both modes | >= 0 | setup +17.6 ps at SS, hold +6.4 ps at FF and +35.8 ps at SS | lfc_top_signoff_11 | met |
+| Flat timing across both levels, both modes, SS and FF | >= 0 | setup -1.5 ps at SS in the functional mode (`scan_out[33]`, see above), +5,398.5 ps at SS in shift, +194.3 ps at FF; hold +35.7 ps at SS and +6.4 ps at FF | lfc_top_flat_7 | open by 1.5 ps |
+| Hold on partition-to-top paths, both modes | >= 0 | +36.8 ps | lfc_top_flat_7 | met |
+| Partition budgets in all four placements | every port | 48 of 5,624 missed at SS (48 of 5,752 in shift), all maximum output delays of `out_*` (worst 794.1 ps against 650 ps); none at FF; every minimum budget holds | lfc_top_flat_7 | open |
+| H-tree tap arrivals, SS and FF | within 15 ps | 5.7 ps and 5.2 ps | H-tree report of `make handoff` | met |
+| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.5 ps | H-tree report, lfc_top_flat_7 | met |
+| Skew across both levels | <= 100 ps | 79.0 ps at SS, 58.7 ps at FF | H-tree report, lfc_top_flat_7 | met |
+| Hold buffers, share of cell area | < 8% at each level | bank 6.62%, top 6.54% | target script | met |
+| SLVT share of cells | <= 32% | bank 2.3%, top 8.9%, all 5.8% | target script | met |
+| Partition utilization | 54% | 56.1% | lfc_bank_signoff_13 | met, within the check's 3 points |
+| Outline | bank <= 9,100 um2, top <= 62,000 um2 | bank 9,019.3 um2 (90.8 x 99.4 um), top 61,784.4 um2 (242.4 x 254.9 um) | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
+| Plain channels | <= 12 um | 10.82 um | target script | met |
+| Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_13 | met |
+| Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_11, target script | met |
+| Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
+| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650) | lfc_bank_signoff_13, lfc_top_signoff_11 | met on the windows checked |
+| Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 302.6 ps at SS | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
+| Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_11 | met |
 | Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench workload, collide | met |
-| Snoop response latency | <= 7 cycles | 7 worst over every run | bench snoop_hot | met |
-| Cells | about 115,000 as placed | 133,918 (top 69,542, banks 4 x 16,094); synthesis 38,605 and 12,418 | lfc_top_flat_5 | met within the check's 20% |
-| SRAM macros | 38 | 38 | lfc_top_flat_5 | met |
-| Coverage and mutants | 90% of lines and branches; the sign-off's mutant bars | 100%; both levels' mutant checks pass, with the survivors listed below | lfc_top_signoff_6, lfc_bank_signoff_11 | met |
+| Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_11 | met |
+| Cells | about 115,000 as placed | 135,648 (top 71,308, banks 4 x 16,085); synthesis 38,605 and 12,418 | target script | met within the check's 20% |
+| SRAM macros | 38 | 38 | target script | met |
+| Coverage and mutants | 90% of lines and branches; the sign-off's mutant bars | 100%; mutants killed 90.0% and 95.0% at the top, 93.3% and 90.0% at the bank, with the survivors listed below | lfc_top_signoff_11, lfc_bank_signoff_13 | met |
+| `clC_dlv_ready` paths (review finding R1), SS | >= 0 | +20.4, +32.6, +27.4 and +28.7 ps | lfc_top_ready_1 (`make ready-paths` at a1296ac on the release layout) | met |
+
+"The target script" is release 1.0's run of `make targets` on these runs,
+and the H-tree report is the one its `make handoff` wrote.
 
 Timing through the register files rests on their typical-only views, so those
 figures are estimates. The drop figures take the partitions' power from the
@@ -97,47 +119,44 @@ states more than the requirements' 1.2 and 1.5 mW.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the two protocol
-models; the RTL of both levels at full size; the self-checking testbench;
-the bank's layout with SIGNOFF PASS; the top's floorplan, power grid, scan,
-H-tree and clock trees with every clock target; the top's routing, with no
-router violation, LVS clean and sign-off timing met in both modes at SS, TT
-and FF; the top's static drop within its 2.0% share; flat timing across both
-levels; the partitions' hold budgets, derived for all four placements; the
-hand-off views built by `make handoff`, with the H-tree's tap and insertion
-report; CI, green in a fresh clone with an empty HOME at commit cbb2fa1.
+Closed: the specification, interface, integration and review documents; the
+two protocol models; the RTL of both levels at full size; the self-checking
+testbench; both levels' layouts from RTL to GDS in one clean-checkout run,
+each with SIGNOFF PASS, and the bank's release run; the top's floorplan, power grid, scan,
+H-tree and clock trees with every clock target; its routing with no router
+violation, LVS clean, timing met at SS, TT and FF in both modes, slew within
+the limit, and static drop within its 2.0% share; the partitions' minimum
+(hold) budgets, derived for all four placements; flat hold at SS and FF and
+flat setup at FF; the hand-off views with the H-tree's tap and insertion
+report, built by `make handoff`; the routed timing of review finding R1;
+CI, green in a fresh clone with an empty HOME at commit 1e1ba38.
 
 Open, each in `signoff/pending` with its figure:
 
-- The maximum output budget of the partitions' `out_*` ports (650 ps) is
-  missed by up to 141 ps at 46 ports at SS: the top's wires from the
-  partitions' egress registers to the far delivery ports take more of the
-  cycle than the budget leaves them. Flat timing of the same paths meets.
-- 6 pins slew up to 371 ps against 320 ps at SS (one at TT and FF), at the
-  ends of long nets with weak drivers, one of them a partition's output pin.
-  Splitting the scan enable's wide leaves took the count from 55.
-- Sign-off's deck checks a fifth of the top's 10 um windows (130 of 650),
-  drawn anew by each run, and found no marker beyond a stock block's in two
-  draws. A check of the whole die would take over 50 core-hours and was not
-  run.
-- The top's figures row in `runs/signoff.csv` is of routing run 13
-  (lfc_top_signoff_6), whose power also left out the partitions, and whose
-  levels check failed (no bank run found), because the bank's sign-off ran
-  alongside the top's. Routing run 15 has had partial
-  runs only.
-- The ECO round's timing on the flow's own extraction disagrees with
-  sign-off's on the routed top (setup +61.9 ps against -2.5 ps), for a cause
-  not found. The final round therefore ran on sign-off's parasitics, and a
-  clean-checkout `make signoff`, whose round reads the flow's extraction,
-  would leave a 2 ps setup miss.
-- Global placement's timing mode keeps 12,501 of its buffers in the top; a
-  setting that would drop those on short nets has not been tried.
-- The mutant checks pass, but four mutants of the top's draw survive. On
-  scratch copies, three change nothing that the pins show and one needs 2^21
-  events (`runs/bench_mutants_1.rst`).
-- Release 1.0 has not been made. It waits for a clean-checkout `make
-  signoff` of the final layout, whose whole top sign-off alone takes about
-  four hours.
+- `flat.budgets`: 48 maximum output budgets of `out_*` missed at SS by up
+  to 144.1 ps. Two trials are recorded in `runs/lfc_top_budgets_2.rst`: an
+  800 ps budget, which the partition can carry, held every `out_*` port
+  but lost three others and the skew target, and closing the top on a budget
+  view of the partition met at placement but did not route. A third attempt
+  has not been run.
+- `flat.scan_out_setup`: the 1.5 ps flat setup miss on `scan_out[33]` in the
+  functional mode, described above.
+- `drc.whole_layout` (a `tool:` row): sign-off's deck checks 130 of the top's
+  650 windows, drawn anew by each run, and has found no marker beyond a stock
+  block's in three draws. The flow's deck on the whole bank alone was stopped
+  after 72 minutes on its front-end rules, so the whole top was not checked;
+  the router's own rule check covers the whole die's wiring.
+- `top.placement_buffers`: global placement's timing mode keeps about 12,500
+  buffers in the top. Two settings were tried and rejected; a lower density
+  has not been tried.
+- `bench.mutant_survivors`: both mutant checks pass, but four mutants of the
+  top's draw survive the bench. On scratch copies, no stored word reaches one,
+  two change nothing that the pins show and one needs 2^21 events
+  (`runs/bench_mutants_1.rst`). No better test has been found.
+
+Open outside `signoff/pending`: the top's `signoff run --release`, which
+failed on its record check alone because it ran on a copy holding the old
+figures row (see Status), has not been run again on the recorded row.
 
 ## RTL freeze
 
@@ -156,8 +175,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 1,116 s
-at commit cbb2fa1.
+what it needs first. A run in a fresh clone with an empty HOME took 896 s
+at commit 1e1ba38 (run ci_8).
 
 | Command | What it does |
 |---|---|
@@ -168,8 +187,12 @@ at commit cbb2fa1.
 | `make bank-handoff`, `make top-handoff` | A level's layout to GDS with its hand-off views |
 | `make handoff` | Every view of both levels in `build/handoff/`, the H-tree tap and insertion report at SS and FF, and a manifest |
 | `make flat-timing`, `make targets` | Flat timing across both levels, and the targets that sign-off does not judge |
+| `make ready-paths` | Routed timing of each cluster's `clC_dlv_ready` path at SS (review finding R1) |
 | `make signoff` | Every level from a clean checkout to GDS, each level's whole sign-off with its figures recorded, the hand-off views, then the project's own checks (`SIGNOFF_CORES` sets the sign-off's jobs, 4 by default) |
 | `make macro-pin-trial` | The descriptor macro routed alone, a diagnostic of its pin access that the flow does not use |
+
+`scripts/budget_view.py` writes the budget view of the bank used by the
+trial in `runs/lfc_top_budgets_2.rst`; the flow does not use it.
 
 ## Documents
 
@@ -178,5 +201,5 @@ at commit cbb2fa1.
 - `doc/integration.rst`: the integrator's guide
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `model/README.rst`: the protocol models and their results
-- `runs/`: the run table (`runs/runs.csv`) and the run records
+- `runs/`: the run table (`runs/runs.csv`), the run records, and `runs/release_1.rst` for release 1.0
 - `tools/README.rst`: the tools, their versions and the step each one runs
