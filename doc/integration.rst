@@ -430,7 +430,8 @@ where the layout changes to close them.
    * - ``top.placement_buffers``
      - Global placement's timing mode keeps about 12,500 buffers in the top;
        two settings that drop them were tried and rejected (lfc_top_place_20,
-       lfc_top_place_21)
+       lfc_top_place_21), and a lower density overflowed the global route
+       (lfc_top_budgets_4)
    * - ``bench.mutant_survivors``
      - Four mutants of the top's draw survive the bench; one is reached by no
        stored word, two change nothing seen at the pins and one needs 2^21

@@ -10,7 +10,7 @@ routing run 17 with ECO round lfc_top_eco_20, commit 0b751c8) missed 47 of
 
 Earlier flat checks had missed the same class (60 ports in lfc_top_flat_3,
 46 in lfc_top_flat_5). Release 1.0's (lfc_top_flat_7, commit 166ba64) missed
-48, worst again ``u_bank1/out_port[1]`` at 794.1 ps. Two trials were run in a scratch clone of commit 166ba64 at four
+48, worst again ``u_bank1/out_port[1]`` at 794.1 ps. Three trials were run in a scratch clone of commit 166ba64 at four
 threads, beside the release run. Neither is part of the flow, and the
 release keeps the budgets of the specification.
 
@@ -37,7 +37,8 @@ budget leaves it, and the flat path meets. The top's layout flow
 times the partitions by these real views, so nothing holds it to the
 budget: it spends on its own wires what the partition leaves.
 
-Two causes follow, and each trial takes one.
+Two causes follow: the first trial takes the first, and the second and
+third the other.
 
 Trial 1 (lfc_top_budgets_2): the budget moved to where the partition can carry it
 ---------------------------------------------------------------------------------
@@ -125,6 +126,32 @@ slew violations and 3,490 long wires, and the next start began at 118,358
 violations. The run was stopped there, after 49 minutes of routing, as not
 converging. It was not extracted, and no flat timing exists for it.
 
+Trial 3 (lfc_top_budgets_4): the same with a lower placement density
+----------------------------------------------------------------------
+
+Trial 2 failed on wire in the vertical arm north of the centre, so the third
+trial gave global placement more room: trial 2 again with ``place_density``
+0.50 instead of 0.60 (``flow/lfc_top/setup.tcl``), from the floorplan on, in
+the same scratch clone::
+
+    make top-route top-gds TOOL_THREADS=4 BANK_LIB_SLOW=build/lfc_bank/views/lfc_bank_ss_budget.lib
+
+=======================================  ==================  ==================
+Figure                                   Trial 2             Trial 3
+=======================================  ==================  ==================
+Setup at placement (budget view)         +37.4 ps            +36.7 ps
+Setup after CTS                          +26.2 ps            +14.3 ps
+Global route, edges over capacity        57 by 81 tracks     1,308 by 1,507 tracks
+Setup on global routes after repair      -15.5 ps            -1.7 ps
+Edges over after that repair             68 by 90 tracks     850 by 961 tracks
+=======================================  ==================  ==================
+
+The worst squares were again at y = 140 um, from x = 100 to 130 um (131,
+128, 100 and 72 tracks over), where the vertical arm leaves the horizontal
+one north of the centre. A lower density spread the cells further and made
+that crossing worse; why it drew more wires through it was not traced. The
+run was stopped at the global route, and rejected.
+
 What failed or went unchecked
 -----------------------------
 
@@ -135,12 +162,11 @@ What failed or went unchecked
 * The budget view's latency L is one figure for all four partitions, taken
   from trial 1's flat timing (353.0 ps mean against 160.0 ps at the tap for
   ``u_bank0``); the four placements differ by 0.5 ps in that figure.
-* A third attempt, which the two trials point to, was not run: keep the
-  partition's ``out_*`` budget at 800 ps and the budget view, and give the
-  vertical arm north of the centre the tracks that the moved logic needs
-  (a wider arm within the outline, or the delivery ports' compare logic
-  fenced beside the bank-edge stages), or register the egress beats in the
-  bank-edge stages, which would add a cycle to the forward latency and needs
-  an RTL change with a reason from this report.
+* Not tried, and pointed to by the three trials: give the crossing north
+  of the centre the tracks that closing to the budgets needs (the arms
+  cannot widen within the 62,000 um2 outline, but the delivery ports'
+  compare logic could be fenced beside the bank-edge stages), or register
+  the egress beats in the bank-edge stages, which would add a cycle to the
+  forward latency and needs an RTL change with a reason from this report.
 * The release keeps the 650 ps budget and the real views, and its flat
   check is the figure of record (runs/release_1.rst).

@@ -134,11 +134,12 @@ CI, green in a fresh clone with an empty HOME at commit 1e1ba38.
 Open, each in `signoff/pending` with its figure:
 
 - `flat.budgets`: 48 maximum output budgets of `out_*` missed at SS by up
-  to 144.1 ps. Two trials are recorded in `runs/lfc_top_budgets_2.rst`: an
-  800 ps budget, which the partition can carry, held every `out_*` port
-  but lost three others and the skew target, and closing the top on a budget
-  view of the partition met at placement but did not route. A third attempt
-  has not been run.
+  to 144.1 ps. Three trials are recorded in `runs/lfc_top_budgets_2.rst`:
+  an 800 ps budget, which the partition can carry, held every `out_*` port
+  but lost three others and the skew target; closing the top on a budget
+  view of the partition met at placement but did not route; and the same
+  at a lower placement density overflowed the global route at the crossing
+  north of the centre.
 - `flat.scan_out_setup`: the 1.5 ps flat setup miss on `scan_out[33]` in the
   functional mode, described above.
 - `drc.whole_layout` (a `tool:` row): sign-off's deck checks 130 of the top's
@@ -147,8 +148,8 @@ Open, each in `signoff/pending` with its figure:
   after 72 minutes on its front-end rules, so the whole top was not checked;
   the router's own rule check covers the whole die's wiring.
 - `top.placement_buffers`: global placement's timing mode keeps about 12,500
-  buffers in the top. Two settings were tried and rejected; a lower density
-  has not been tried.
+  buffers in the top. Two settings were tried and rejected, and a lower
+  density, tried with the budget view, overflowed the global route.
 - `bench.mutant_survivors`: both mutant checks pass, but four mutants of the
   top's draw survive the bench. On scratch copies, no stored word reaches one,
   two change nothing that the pins show and one needs 2^21 events
