@@ -420,7 +420,9 @@ where the layout changes to close them.
    * - ``flat.scan_out_setup``
      - Flat setup -1.5 ps at SS in the functional mode on ``scan_out[33]``,
        which sign-off's timing of the block meets by +51.8 ps; the two take
-       the port budget's reference from different registers (lfc_top_flat_7)
+       the port budget's reference from different registers (lfc_top_flat_7).
+       A stronger port buffer, tried on a copy of the layout, meets it
+       (lfc_top_eco_23) and is proposed for the next release
    * - ``drc.whole_layout``
      - Sign-off's deck checks 130 of the block's 650 windows of 10 um, drawn
        anew each run, and has found no marker beyond a stock block's in three

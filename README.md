@@ -141,7 +141,10 @@ Open, each in `signoff/pending` with its figure:
   at a lower placement density overflowed the global route at the crossing
   north of the centre.
 - `flat.scan_out_setup`: the 1.5 ps flat setup miss on `scan_out[33]` in the
-  functional mode, described above.
+  functional mode, described above. On a copy of the release layout, an ECO
+  step that sizes up the weak port buffers of outputs with long wires took
+  flat setup to +6.0 ps (`runs/lfc_top_eco_23.rst`); it is not in the flow,
+  since the release was signed off without it.
 - `drc.whole_layout` (a `tool:` row): sign-off's deck checks 130 of the top's
   650 windows, drawn anew by each run, and has found no marker beyond a stock
   block's in three draws. The flow's deck on the whole bank alone was stopped
