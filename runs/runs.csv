@@ -150,3 +150,4 @@ lfc_top_release_1,lfc_top,eco,17.6,0.0,6.4,0,0,11569,166ba64,signoff run --relea
 lfc_top_budgets_4,lfc_top,global route,-1.7,-1.7,9.4,850,not run,not recorded,18b59c0,"lfc_top_budgets_3 again with place_density 0.50 instead of 0.60: placement +36.7 ps and CTS +14.3 ps on the budget view; global route 1308 edges over by 1507 tracks (57 by 81 at 0.60), worst at y 140 um from x 100 to 130 um; 850 by 961 after repair with setup -1.7 ps; stopped at global route and rejected"
 lfc_top_eco_23,lfc_top,eco,10.9,0.0,10.3,0,0,not recorded,166ba64,"trial ECO round on a copy of release 1.0's routed top with one more step: 11 BUFx2 port buffers of outputs with nets over 100 um sized up to BUFx4f; 970 nets routed again with 0 router violations; flat func setup +6.0 ps at SS (-1.5 ps in lfc_top_flat_7) and +194.3 ps at FF; not adopted, since the release was signed off without it"
 ci_9,ci,ci,not run,not run,not run,not run,not run,not recorded,f395a99,.ci/run in a fresh clone with HOME unset: 12 steps pass in 874 s
+ci_10,ci,ci,not run,not run,not run,not run,not run,not recorded,06104b2,.ci/run in a fresh clone with HOME unset: 12 steps pass in 802 s

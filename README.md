@@ -129,7 +129,7 @@ the limit, and static drop within its 2.0% share; the partitions' minimum
 (hold) budgets, derived for all four placements; flat hold at SS and FF and
 flat setup at FF; the hand-off views with the H-tree's tap and insertion
 report, built by `make handoff`; the routed timing of review finding R1;
-CI, green in a fresh clone with an empty HOME at commit 1e1ba38.
+CI, green in a fresh clone with an empty HOME at commit 06104b2 (run ci_10).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -179,8 +179,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 896 s
-at commit 1e1ba38 (run ci_8).
+what it needs first. A run in a fresh clone with an empty HOME took 802 s
+at commit 06104b2 (run ci_10).
 
 | Command | What it does |
 |---|---|
