@@ -151,3 +151,4 @@ lfc_top_budgets_4,lfc_top,global route,-1.7,-1.7,9.4,850,not run,not recorded,18
 lfc_top_eco_23,lfc_top,eco,10.9,0.0,10.3,0,0,not recorded,166ba64,"trial ECO round on a copy of release 1.0's routed top with one more step: 11 BUFx2 port buffers of outputs with nets over 100 um sized up to BUFx4f; 970 nets routed again with 0 router violations; flat func setup +6.0 ps at SS (-1.5 ps in lfc_top_flat_7) and +194.3 ps at FF; not adopted, since the release was signed off without it"
 ci_9,ci,ci,not run,not run,not run,not run,not run,not recorded,f395a99,.ci/run in a fresh clone with HOME unset: 12 steps pass in 874 s
 ci_10,ci,ci,not run,not run,not run,not run,not run,not recorded,06104b2,.ci/run in a fresh clone with HOME unset: 12 steps pass in 802 s
+lfc_bank_drc_1,lfc_bank,drc,not run,not run,not run,0,not run,not recorded,166ba64,the flow's KLayout deck run whole on release 1.0's bank GDS at eight threads: stopped after 72 minutes on the front-end rule GATE.ACTIVE.S.4 (line 187 of 561) with no report; the whole top was not attempted; runs/lfc_bank_drc_1.rst
