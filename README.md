@@ -102,7 +102,7 @@ on them.
 | DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650) | lfc_bank_signoff_13, lfc_top_signoff_11 | met on the windows checked |
 | Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 302.6 ps at SS | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
 | Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_11 | met |
-| Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench workload, collide | met |
+| Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_11 | met |
 | Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_11 | met |
 | Cells | about 115,000 as placed | 135,648 (top 71,308, banks 4 x 16,085); synthesis 38,605 and 12,418 | target script | met within the check's 20% |
 | SRAM macros | 38 | 38 | target script | met |
