@@ -165,6 +165,30 @@ if {$slew_misses > 0} {
     foreach inst $held_drivers { $inst setDoNotTouch 1 }
     puts "eco: [sta::max_slew_violation_count] pins over the slew limit after repair, [llength $held_drivers] held drivers freed for it"
 }
+# Size up the port buffers of output ports that drive long wires
+# A port buffer joins its register's fence, so on a scan output it can stand far from its pin. On release 1.0
+# the port buffer of scan_out[33], a BUFx2, took 155.8 ps to the pin, and flat timing missed setup there by 1.5 ps.
+set port_buffer_span 100.0
+set port_upsized 0
+foreach inst [$block getInsts] {
+    if {![string match port_buffer* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match BUFx2_* $master]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
+        set box [$net getTermBBox]
+        set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu)}]
+        if {$span > $port_buffer_span} {
+            $inst setDoNotTouch 0
+            replace_cell $inst [string map {BUFx2_ BUFx4f_} $master]
+            $inst setDoNotTouch 1
+            incr port_upsized
+        }
+    }
+}
+puts "eco: $port_upsized output port buffers over $port_buffer_span um of wire sized up"
 # Repair setup only where it misses, by upsizing and buffering
 # Left to itself the setup repair also sizes cells down and swaps their threshold on paths that meet: for a
 # single failing endpoint it changed 30,838 cells of routing run 15, and their nets had to be routed again.
