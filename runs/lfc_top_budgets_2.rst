@@ -166,7 +166,11 @@ What failed or went unchecked
   of the centre the tracks that closing to the budgets needs (the arms
   cannot widen within the 62,000 um2 outline, but the delivery ports'
   compare logic could be fenced beside the bank-edge stages), or register
-  the egress beats in the bank-edge stages, which would add a cycle to the
-  forward latency and needs an RTL change with a reason from this report.
+  the egress beats in the bank-edge stages. The second would add a cycle to
+  every line, and four-way collisions already take 16 cycles of forward
+  latency (bench run ``collide``), the most that the specification allows,
+  so it is ruled out.
 * The release keeps the 650 ps budget and the real views, and its flat
-  check is the figure of record (runs/release_1.rst).
+  check is the figure of record: 48 ports in release 1.0
+  (``runs/release_1.rst``), and 39 in release 1.1 (lfc_top_flat_8, worst
+  ``u_bank3/out_port[1]`` at 788.7 ps, ``runs/release_2.rst``).

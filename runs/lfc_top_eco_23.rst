@@ -91,3 +91,12 @@ without it, and a layout that differs from the release's needs its own
 clean-checkout ``make signoff``, which takes about 3 hours 35 minutes and was
 not run. The step is the fix proposed for the next release, and the miss
 stays open in ``signoff/pending`` until then.
+
+Adopted in release 1.1
+----------------------
+
+The step went into the flow at commit ef2e290, and release 1.1's
+clean-checkout run of that commit made it on routing run 18 (lfc_top_eco_24:
+11 port buffers sized up). Its flat timing met setup at SS in the functional
+mode by +20.6 ps, and sign-off passed at both levels
+(``runs/release_2.rst``).

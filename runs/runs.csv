@@ -152,3 +152,15 @@ lfc_top_eco_23,lfc_top,eco,10.9,0.0,10.3,0,0,not recorded,166ba64,"trial ECO rou
 ci_9,ci,ci,not run,not run,not run,not run,not run,not recorded,f395a99,.ci/run in a fresh clone with HOME unset: 12 steps pass in 874 s
 ci_10,ci,ci,not run,not run,not run,not run,not run,not recorded,06104b2,.ci/run in a fresh clone with HOME unset: 12 steps pass in 802 s
 lfc_bank_drc_1,lfc_bank,drc,not run,not run,not run,0,not run,not recorded,166ba64,the flow's KLayout deck run whole on release 1.0's bank GDS at eight threads: stopped after 72 minutes on the front-end rule GATE.ACTIVE.S.4 (line 187 of 561) with no report; the whole top was not attempted; runs/lfc_bank_drc_1.rst
+lfc_bank_signoff_14,lfc_bank,eco,6.6,0.0,8.2,0,0,2663,ef2e290,release 1.1: make signoff from a clean checkout; bank rebuilt in 124 s; SIGNOFF PASS with 27 checks and figures recorded; the figures of lfc_bank_signoff_13 to the last digit
+lfc_top_route_18,lfc_top,route,14.9,0.0,10.3,0,0,not recorded,ef2e290,routing run of release 1.1 at four threads: the log of routing run 17 up to the global route after repair (19 edges over by 20 tracks; setup -30.9 ps); the detailed router's passes on nets at their slew or load limit ran to the end where run 17's stopped on its wall-clock budget; 0 router violations; +14.9 ps setup and +10.3 ps hold on the router's extraction
+lfc_top_eco_24,lfc_top,eco,3.1,0.0,10.3,0,0,not recorded,ef2e290,"release 1.1's ECO round on routing run 18 with the port buffer step: 11 BUFx2 port buffers of outputs with nets over 100 um sized up to BUFx4f; 534 buffers on the scan enable; 854 nets routed again with 0 router violations; 7 pins of push port 1's scan enable tree over 320 ps by at most 0.29 ps with scan_en free (none in either mode)"
+lfc_top_drc_1,lfc_top,drc,not run,not run,not run,0,0,not recorded,ef2e290,signoff run --only drc --seed 3 on a copy of release 1.1's build at four cores: 130 of 650 windows; no marker beyond a stock block's; 2454 s
+lfc_top_drc_2,lfc_top,drc,not run,not run,not run,0,0,not recorded,ef2e290,signoff run --only drc --seed 4 on the same copy at four cores: 130 of 650 windows; no marker beyond a stock block's; 2377 s
+lfc_bank_release_2,lfc_bank,eco,6.6,0.0,8.2,0,0,2663,ef2e290,signoff run --release on a copy of release 1.1's bank build: SIGNOFF PASS with 28 checks (record passes)
+ci_11,ci,ci,not run,not run,not run,not run,not run,not recorded,db13563,.ci/run in a fresh clone with HOME unset beside release 1.1's sign-off runs: 12 steps pass in 1103 s
+lfc_top_ready_2,lfc_top,eco,19.0,0.0,not run,0,0,not recorded,ef2e290,make ready-paths on release 1.1's layout (routing run 18 with lfc_top_eco_24; sign-off's SS parasitics of lfc_top_signoff_12; the bank's SS view): clC_dlv_ready paths of clusters 0 to 3 meet setup at SS by 19.0 32.5 27.3 and 28.9 ps
+lfc_top_signoff_12,lfc_top,eco,20.6,0.0,4.2,0,0,11519,ef2e290,release 1.1: whole sign-off with --record: SIGNOFF PASS with 28 checks; timing audit finished in 2 h 41 min; drop 1.89% and 1.97%; DRC on 130 of 650 windows with no marker beyond a stock block's; no slew pin over (worst 307.8 ps on a scan enable pin); 70740 cells placed; power 341.5 mW with the partitions; the same four mutant survivors
+lfc_top_flat_8,lfc_top,eco,20.6,0.0,4.2,0,0,not recorded,ef2e290,release 1.1's flat timing and targets: setup +20.6 ps at SS in func and +198.4 ps at FF; hold +35.9 ps at SS and +4.2 ps at FF; 39 of 5624 budgets missed at SS (out_* maximum; worst u_bank3/out_port[1] 788.7 ps against 650 ps) and none at FF; 18 of 18 targets pass (drop sums 2.297% and 2.287%; cells 135080; skew 79.0 and 62.0 ps)
+lfc_top_release_2,lfc_top,eco,20.6,0.0,4.2,0,0,11519,ef2e290,signoff run --release on a copy of release 1.1's build with the committed figures row of release 1.0: SIGNOFF PASS with 29 checks (record 19 of 19 within its bars); 9120 s
+release_2,both,release,not recorded,not recorded,not recorded,0,0,not recorded,ef2e290,make signoff from a clean checkout of commit ef2e290 in 12158 s: both levels SIGNOFF PASS; handoff targets scan shifts and xcheck pass; flat timing fails on 39 out_* budgets at SS; signoff run --release passes at both levels; runs/release_2.rst
