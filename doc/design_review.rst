@@ -30,16 +30,17 @@ will be entered in the run table when it has.
        directly, as a stated exception to the port register rule. About
        440 ps remain for the buffer tree to 332 flops.
      - ``+test=workload`` rate figures, ``+test=stalls`` with ready toggled
-       every cycle (both pass in the bench checks of release 1.0,
-       lfc_bank_signoff_13 and lfc_top_signoff_11). Routed timing at SS
-       (``make ready-paths``, run lfc_top_ready_1 on the release layout:
-       routing run 17 with ECO round lfc_top_eco_22, the flow's extraction,
-       which is sign-off's, and the bank's views): the worst paths from
-       ``cl0_dlv_ready`` to ``cl3_dlv_ready`` meet setup by 20.4, 32.6, 27.4
-       and 28.7 ps, through 9 to 11 cells to a delivery output register, 2
-       of them logic gates and the rest port, repair and hold buffers. The
-       path from ``cl0_dlv_ready`` is the worst, and 137.0 ps of its delay
-       are hold buffers
+       every cycle (both pass in the bench checks of release 1.1,
+       lfc_bank_signoff_14 and lfc_top_signoff_12). Routed timing at SS
+       (``make ready-paths``, run lfc_top_ready_2 on release 1.1's layout:
+       routing run 18 with ECO round lfc_top_eco_24, sign-off's
+       parasitics and the bank's views): the worst paths from
+       ``cl0_dlv_ready`` to ``cl3_dlv_ready`` meet setup by 19.0, 32.5, 27.3
+       and 28.9 ps, through 8 to 11 cells to a delivery output register
+       (for cluster 2, to the port's ready register), at most 2 of them
+       logic gates and the rest port, repair and hold buffers. The path
+       from ``cl0_dlv_ready`` is the worst, and 204.4 ps of its delay are
+       hold buffers
    * - R2
      - A replay that restarts at the first line not fully taken sends beat 0
        again after a one-cycle stall. After a long stall it sends a line that
@@ -157,7 +158,7 @@ will be entered in the run table when it has.
        ports of both levels in each mode.
      - Scan shift through the bank's eight chains and the top's 48 (its own
        sixteen and the partitions' 32) (``make bank-scan-shift``, ``make top-scan-shift``) and both levels'
-       sign-off timing in both modes pass (release 1.0, runs/release_1.rst)
+       sign-off timing in both modes pass (release 1.1, runs/release_2.rst)
    * - R14
      - With ``STAGE_ENTRIES`` set only in the bank, a build at 32 entries
        hands out entries that the bank does not have.
@@ -220,6 +221,6 @@ write timing, the insertion delay (about 430 to 510 ps), the OCV between
 partition port registers and top flops, the tap symmetry in all four
 orientations, the die arithmetic and the pin counts. These figures are
 estimates made by hand, and the macro figures rest on the typical-only SRAM
-model. Both levels' routed timing at release 1.0 meets at SS, TT and FF
-(lfc_bank_signoff_13, lfc_top_signoff_11); those paths were not compared one
+model. Both levels' routed timing at release 1.1 meets at SS, TT and FF
+(lfc_bank_signoff_14, lfc_top_signoff_12); those paths were not compared one
 by one with the estimates above.

@@ -9,13 +9,12 @@ supply and clock, reset and test it, and which views you receive. What the
 ports do cycle by cycle is given in the interface document, and the
 structure, floorplan and clock tree behind them in the specification.
 
-Release 1.0 (commit 166ba64) is signed off: from a clean checkout of that
+Release 1.1 (commit ef2e290) is signed off: from a clean checkout of that
 commit, ``make signoff`` rebuilt both levels to GDS and both passed their
-whole sign-off (SIGNOFF PASS, lfc_bank_signoff_13 and lfc_top_signoff_11),
-and the views below were built from those databases. Two of the project's
-own flat-timing checks stay open, and are listed with every other open item
-under `Open items`_: 48 partition output budgets, and 1.5 ps of flat setup
-on ``scan_out[33]`` in the functional mode.
+whole sign-off (SIGNOFF PASS, lfc_bank_signoff_14 and lfc_top_signoff_12),
+and the views below were built from those databases. One of the project's
+own flat-timing checks stays open, and is listed with every other open item
+under `Open items`_: 39 partition output budgets at SS.
 
 Placing the block
 -----------------
@@ -38,7 +37,7 @@ Pins by edge
 
 The positions below were measured on the abstract of routing run 15, in the
 block's own frame, from its south-west corner. The floorplan and pin scripts
-did not change up to release 1.0, whose abstract has the same 2,882 signal
+did not change up to release 1.1, whose abstract has the same 2,882 signal
 pins.
 
 .. list-table:: Pins by edge
@@ -132,15 +131,15 @@ to the block's M9 straps is not part of these figures.
    * - Partition
      - 0.5%
      - 0.41% on VDD, 0.32% on VSS
-     - lfc_bank_signoff_13
+     - lfc_bank_signoff_14
    * - Top
      - 2.0%
      - 1.89% on VDD, 1.97% on VSS, each at a partition's supply pins
-     - lfc_top_signoff_11
+     - lfc_top_signoff_12
    * - Sum
      - 2.5%
      - 2.297% on VDD, 2.287% on VSS
-     - lfc_top_flat_7 (the target script)
+     - lfc_top_flat_8 (the target script)
 
 Clock
 -----
@@ -162,11 +161,11 @@ so you should deliver ``clk`` to the block's pin with the same arrival as to
 the roots of the cluster trees. Use the latencies of the H-tree report
 (``htree_report.txt``, see `Views`_) as the block's clock latency in chip
 timing. The figures below are those of that report, written by ``make
-handoff`` in release 1.0's run at commit 166ba64, in the functional mode on
-routing run 17 with ECO round lfc_top_eco_22 and the bank's ECO round, with
+handoff`` in release 1.1's run at commit ef2e290, in the functional mode on
+routing run 18 with ECO round lfc_top_eco_24 and the bank's ECO round, with
 the flow's extraction of the top and sign-off's of the bank (the two are the
-same extraction). Flat timing of the same layouts (lfc_top_flat_7) reads the
-same insertion, 408.5 ps, and skew, 79.0 ps, at SS.
+same extraction). Flat timing of the same layouts (lfc_top_flat_8) reads the
+same insertion, 408.6 ps, and skew, 79.0 ps, at SS.
 
 .. list-table:: Clock figures of the hand-off
    :header-rows: 1
@@ -182,21 +181,21 @@ same insertion, 408.5 ps, and skew, 79.0 ps, at SS.
      - 5.2 ps
    * - Insertion from ``clk`` to the latest flop or macro clock pin
      - 590 ps at SS
-     - 408.5 ps
-     - 253.2 ps
+     - 408.6 ps
+     - 256.5 ps
    * - Insertion to the earliest flop or macro clock pin
      -
-     - 329.5 ps
-     - 194.4 ps
+     - 329.6 ps
+     - 194.5 ps
    * - Skew across both levels
      - 100 ps
      - 79.0 ps
-     - 58.7 ps
+     - 62.0 ps
 
-At SS the six taps are reached 184.2 to 189.8 ps after ``clk``. The
+At SS the six taps are reached 184.3 to 190.0 ps after ``clk``. The
 earliest pin is a clock pin of a partition macro (in ``u_bank1``), the
 latest a partition macro's at SS and a top flop's at FF, and the top's own
-flops lie at 341.8 to 400.8 ps at SS. The report lists the earliest and
+flops lie at 341.8 to 404.8 ps at SS. The report lists the earliest and
 latest pin of each level and kind. Figures at the macros' clock pins rest on
 their typical-only Liberty, so they are estimates.
 
@@ -245,10 +244,10 @@ The block has 48 scan chains. Chains ``8b`` to ``8b+7`` run through
 partition ``u_bankb`` on ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]``,
 and chains 32 to 47 through the top's own flops. The chains are stitched by
 location in the layout, so they exist in the netlist only. The lengths below
-were traced on the final databases of both levels (release 1.0: routing
-run 17 with its ECO round, and the bank's ECO round) by
+were traced on the final databases of both levels (release 1.1: routing
+run 18 with its ECO round, and the bank's ECO round) by
 ``scripts/scan_chains.tcl``, which found 26,938 scan flops in all, and
-release 1.0's ``make top-scan-shift`` shifted all 48 chains. An inverting chain shifts out the complement of the data
+release 1.1's ``make top-scan-shift`` shifted all 48 chains. An inverting chain shifts out the complement of the data
 shifted into it.
 
 .. list-table:: Scan chains
@@ -328,8 +327,8 @@ run their sign-offs. The tools that run each step are listed in
 ``tools/README.rst``. ``build/handoff/MANIFEST.txt`` names, for each file,
 the stage and commit that made it and whether its timing rests on the
 register files' typical-only Liberty, which makes those figures estimates.
-The hand-off described here was built by release 1.0's run at commit
-166ba64 from routing run 17 with ECO round lfc_top_eco_22 and the bank's
+The hand-off described here was built by release 1.1's run at commit
+ef2e290 from routing run 18 with ECO round lfc_top_eco_24 and the bank's
 ECO round, and its manifest names the commit of each database and file.
 The
 H-tree script itself, ``flow/lfc_top/htree.tcl``, is part of the
@@ -411,24 +410,19 @@ where the layout changes to close them.
    * - Item in ``signoff/pending``
      - Figure
    * - ``flat.budgets``
-     - 48 of 5,624 partition port budgets missed at SS in each mode, all
-       maximum output delays of ``out_*`` (worst ``u_bank1/out_port[1]``,
-       794.1 ps against 650 ps). None is missed at FF, and every minimum
-       budget holds (lfc_top_flat_7). The block's own paths meet; the miss
-       matters only if you time a partition apart from the top with these
-       budgets
-   * - ``flat.scan_out_setup``
-     - Flat setup -1.5 ps at SS in the functional mode on ``scan_out[33]``,
-       which sign-off's timing of the block meets by +51.8 ps; the two take
-       the port budget's reference from different registers (lfc_top_flat_7).
-       A stronger port buffer, tried on a copy of the layout, meets it
-       (lfc_top_eco_23) and is proposed for the next release
+     - 39 of 5,624 partition port budgets missed at SS in each mode, all
+       maximum output delays of ``out_*`` (worst ``u_bank3/out_port[1]``,
+       788.7 ps against 650 ps). None is missed at FF, and every minimum
+       budget holds (lfc_top_flat_8). The block's own paths meet, flat and
+       with the partitions' views, so the miss matters only if you time a
+       partition apart from the top with these budgets
    * - ``drc.whole_layout``
-     - Sign-off's deck checks 130 of the block's 650 windows of 10 um, drawn
-       anew each run, and has found no marker beyond a stock block's in three
-       draws (lfc_top_signoff_11, lfc_top_signoff_8, and lfc_top_signoff_7
-       with a second seed). The whole die was not checked by the deck; the
-       router's own rule check covers the whole die's wiring
+     - Sign-off's deck checks 130 of the block's 650 windows of 10 um a run.
+       Three draws on this layout found no marker beyond a stock block's
+       (lfc_top_signoff_12, and lfc_top_drc_1 and lfc_top_drc_2 with two
+       more seeds), as did three on earlier layouts. The whole die was not
+       checked by the deck; the router's own rule check covers the whole
+       die's wiring
    * - ``top.placement_buffers``
      - Global placement's timing mode keeps about 12,500 buffers in the top;
        two settings that drop them were tried and rejected (lfc_top_place_20,
@@ -437,4 +431,4 @@ where the layout changes to close them.
    * - ``bench.mutant_survivors``
      - Four mutants of the top's draw survive the bench; one is reached by no
        stored word, two change nothing seen at the pins and one needs 2^21
-       events (bench_mutants_1, lfc_top_signoff_11)
+       events (bench_mutants_1, lfc_top_signoff_12)

@@ -1115,25 +1115,25 @@ Status
      - compacted floorplan, core 88.6 x 97.2 um, 56.1% utilization
        (lfc_bank_place_5, lfc_bank_signoff_9)
    * - Partition layout
-     - routed, SIGNOFF PASS in release 1.0: setup +6.6 ps at SS, hold
-       +8.2 ps at FF, static drop 0.41% (lfc_bank_signoff_13)
+     - routed, SIGNOFF PASS in release 1.1: setup +6.6 ps at SS, hold
+       +8.2 ps at FF, static drop 0.41% (lfc_bank_signoff_14)
    * - Arm widths and die
      - vertical arm 56 um, horizontal arm 34 um, die 242.4 x 254.9 um
        (lfc_top_place_19). The 48 x 24 um cross of the first top
        floorplan did not route (lfc_top_route_3)
    * - Top clock
-     - taps within 5.7 ps at SS and 5.2 ps at FF, insertion 408.5 ps at SS,
-       skew across both levels 79.0 ps at SS (release 1.0, lfc_top_flat_7
+     - taps within 5.7 ps at SS and 5.2 ps at FF, insertion 408.6 ps at SS,
+       skew across both levels 79.0 ps at SS (release 1.1, lfc_top_flat_8
        and its H-tree report)
    * - Top routing and timing
-     - routing run 17 with ECO round lfc_top_eco_22: no router violation,
-       LVS clean, SIGNOFF PASS in release 1.0 (lfc_top_signoff_11): setup
-       +17.6 ps at SS, hold +6.4 ps at FF, static drop 1.89% and 1.97%.
-       Open on the partitions' maximum output budgets and, in flat timing
-       alone, 1.5 ps of setup on ``scan_out[33]``
+     - routing run 18 with ECO round lfc_top_eco_24: no router violation,
+       LVS clean, SIGNOFF PASS in release 1.1 (lfc_top_signoff_12): setup
+       +20.6 ps at SS, hold +4.2 ps at FF, static drop 1.89% and 1.97%.
+       Flat timing meets at SS and FF (lfc_top_flat_8). Open on 39 of the
+       partitions' maximum output budgets
    * - Workload figures
      - push and delivery 2.000 lines per cycle, forward latency 10 cycles,
-       worst snoop latency 7 cycles (bench, in lfc_top_signoff_11)
+       worst snoop latency 7 cycles (bench, in lfc_top_signoff_12)
    * - Match path, router path, OCV at the port registers
      - met in the bank's sign-off and estimated at the top (the macro
        figures rest on the typical-only SRAM model)

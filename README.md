@@ -11,10 +11,10 @@ placed four times under a top (`lfc_top`) that holds the crossbars, the
 descriptor queues (two 128x64 register files), the snoop router, the register
 port and the H-tree.
 
-![Routed lfc_top of release 1.0](doc/images/lfc_top.png)
+![Routed lfc_top of release 1.1](doc/images/lfc_top.png)
 
-The routed top of release 1.0 (routing run 17 with ECO round
-lfc_top_eco_22, commit 166ba64), drawn by `flow/draw.tcl` (`make
+The routed top of release 1.1 (routing run 18 with ECO round
+lfc_top_eco_24, commit ef2e290), drawn by `flow/draw.tcl` (`make
 top-picture`) from that run's database. The supply nets with the grid's straps, the fill and the taps
 are left out, and of the wiring only M6 (grey) and M7 (pink) are drawn,
 faintly. Registers and clock gates are yellow, buffers and inverters cyan and
@@ -25,7 +25,7 @@ arm north and south of the centre. The cluster ports are on the north and
 south edges, the snoop channels on the east and the register port, scan,
 clock and reset on the west.
 
-![Where the arms cross, release 1.0](doc/images/lfc_top_cross.png)
+![Where the arms cross, release 1.1](doc/images/lfc_top_cross.png)
 
 The central 70 x 70 um of the same layout, where the two arms cross. The
 ingress arbiter, the free lists and the snoop router fill the square fence at
@@ -34,82 +34,82 @@ along the partitions' edges.
 
 ## Status
 
-The block is signed off. Release 1.0's clean-checkout `make signoff` at
-commit 166ba64 gave SIGNOFF PASS at both levels: `lfc_bank` with 27 checks
-(lfc_bank_signoff_13) and `lfc_top` with 28, its timing audit included
-(lfc_top_signoff_11). `signoff run --release` passed at `lfc_bank` (28
-checks). At `lfc_top` it ran on a copy of the build taken before the top's
-figures were recorded, so its record check compared them with the old row
-of routing run 13 and failed on cell area and power (11,569 against 11,015
-um2, and 341.6 mW with the partitions against 71.1 mW without them); its
-other 28 checks passed, and a second release run, which takes about 2 hours
-45 minutes, has not been made.
+The block is signed off. Release 1.1's clean-checkout `make signoff` at
+commit ef2e290 gave SIGNOFF PASS at both levels: `lfc_bank` with 27 checks
+(lfc_bank_signoff_14) and `lfc_top` with 28, its timing audit included
+(lfc_top_signoff_12). `signoff run --release` on copies of the same build
+passed at both levels (28 and 29 checks, lfc_bank_release_2 and
+lfc_top_release_2).
 
-Two of the project's own checks are not met, and release 1.0 is made with
-them open in `signoff/pending`. The flat budget check misses 48 of the
+One of the project's own checks is not met, and release 1.1 is made with it
+open in `signoff/pending`. The flat budget check misses 39 of the
 partitions' port budgets at SS in each mode (of 5,624 in the functional mode
-and 5,752 in shift), every one a maximum output delay of `out_*` (worst `u_bank1/out_port[1]`, 794.1 ps against 650 ps):
-the top's layout is timed with the partitions' real views, which leave their
-outputs early, and it spends the difference on the wires and logic before
-the delivery ports. Flat timing of both levels also misses setup by 1.5 ps at
-SS on the top's own `scan_out[33]` in the functional mode, a path that
-sign-off's timing of the top meets by +51.8 ps: both take the output budget
-from the register at the mean clock arrival, and the flat design's mean
-counts the partitions' flops too, so the two take the budget from different
-registers, and the flat one leaves the path 53.3 ps less.
-Every other target in the table is met.
+and 5,752 in shift), every one a maximum output delay of `out_*` (worst
+`u_bank3/out_port[1]`, 788.7 ps against 650 ps). The top's layout is timed
+with the partitions' real views, which leave their outputs early, and it
+spends the difference on the wires and logic before the delivery ports.
+Flat timing of both levels itself meets setup and hold at SS and FF in both
+modes. Every other target in the table is met.
 
-The figures below come from release 1.0's run at commit 166ba64, recorded in
-`runs/release_1.rst`. The commits after it add the records of that run and
-of the trials beside it, the documents' figures, `make ready-paths`,
-`scripts/budget_view.py` and the top's stage dependencies on the partition's
-views; none of them changes the RTL, the constraints or a layout script.
+The figures below come from release 1.1's run at commit ef2e290, recorded
+in `runs/release_2.rst`. The commits after it add the records of that run,
+the documents' figures, the pictures, the top's figures row in
+`runs/signoff.csv` and a note in `tools/README.rst`; none of them changes
+the RTL, the constraints or a layout script.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 166ba64. From a clean checkout of that commit, `make
-signoff` rebuilt both levels from RTL to GDS at four threads, ran each
-level's whole sign-off with `--record`, built the hand-off views and ran the
-project's own checks; `runs/release_1.rst` records it step by step, and
-every figure in the table below comes from it unless its row names another
-run.
+Release 1.1 is commit ef2e290. It differs from release 1.0 (commit 166ba64,
+`runs/release_1.rst`) in one step of the top's ECO round, which sizes up the
+port buffers of outputs with long wires and so removed release 1.0's flat
+setup miss of 1.5 ps on `scan_out[33]` (`runs/lfc_top_eco_23.rst`). From a
+clean checkout of that commit, `make signoff` rebuilt both levels from RTL
+to GDS at four threads, ran each level's whole sign-off with `--record`,
+built the hand-off views and ran the project's own checks. Every figure in
+the table below comes from it unless its row names another run.
+
+The router does not repeat exactly: with the same inputs and thread count,
+release 1.1's detailed route of the top differs from release 1.0's, because
+some of its passes end on a wall-clock budget (`tools/README.rst`). A
+rebuild of the release commit can therefore give a slightly different
+routed top, and it is that run's sign-off that counts.
 
 ## Targets
 
-Runs of release 1.0 at commit 166ba64: bank sign-off lfc_bank_signoff_13,
-routing run 17 rebuilt with ECO round lfc_top_eco_22, top sign-off
-lfc_top_signoff_11, flat timing lfc_top_flat_7 and the target script's run
+Runs of release 1.1 at commit ef2e290: bank sign-off lfc_bank_signoff_14,
+routing run 18 with ECO round lfc_top_eco_24, top sign-off
+lfc_top_signoff_12, flat timing lfc_top_flat_8 and the target script's run
 on them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.6 ps at SS, hold +8.2 ps at FF | lfc_bank_signoff_13 | met |
-| Top timing with the bank's views, both modes | >= 0 | setup +17.6 ps at SS, hold +6.4 ps at FF and +35.8 ps at SS | lfc_top_signoff_11 | met |
-| Flat timing across both levels, both modes, SS and FF | >= 0 | setup -1.5 ps at SS in the functional mode (`scan_out[33]`, see above), +5,398.5 ps at SS in shift, +194.3 ps at FF; hold +35.7 ps at SS and +6.4 ps at FF | lfc_top_flat_7 | open by 1.5 ps |
-| Hold on partition-to-top paths, both modes | >= 0 | +36.8 ps | lfc_top_flat_7 | met |
-| Partition budgets in all four placements | every port | 48 of 5,624 missed at SS (48 of 5,752 in shift), all maximum output delays of `out_*` (worst 794.1 ps against 650 ps); none at FF; every minimum budget holds | lfc_top_flat_7 | open |
+| Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.6 ps at SS, hold +8.2 ps at FF | lfc_bank_signoff_14 | met |
+| Top timing with the bank's views, both modes | >= 0 | setup +20.6 ps at SS, hold +4.2 ps at FF and +35.9 ps at SS | lfc_top_signoff_12 | met |
+| Flat timing across both levels, both modes, SS and FF | >= 0 | setup +20.6 ps at SS in the functional mode, +5,454.4 ps at SS in shift, +198.4 ps at FF; hold +35.9 ps at SS and +4.2 ps at FF | lfc_top_flat_8 | met |
+| Hold on partition-to-top paths, both modes | >= 0 | +36.5 ps | lfc_top_flat_8 | met |
+| Partition budgets in all four placements | every port | 39 of 5,624 missed at SS (39 of 5,752 in shift), all maximum output delays of `out_*` (worst 788.7 ps against 650 ps); none at FF; every minimum budget holds | lfc_top_flat_8 | open |
 | H-tree tap arrivals, SS and FF | within 15 ps | 5.7 ps and 5.2 ps | H-tree report of `make handoff` | met |
-| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.5 ps | H-tree report, lfc_top_flat_7 | met |
-| Skew across both levels | <= 100 ps | 79.0 ps at SS, 58.7 ps at FF | H-tree report, lfc_top_flat_7 | met |
-| Hold buffers, share of cell area | < 8% at each level | bank 6.62%, top 6.54% | target script | met |
-| SLVT share of cells | <= 32% | bank 2.3%, top 8.9%, all 5.8% | target script | met |
-| Partition utilization | 54% | 56.1% | lfc_bank_signoff_13 | met, within the check's 3 points |
-| Outline | bank <= 9,100 um2, top <= 62,000 um2 | bank 9,019.3 um2 (90.8 x 99.4 um), top 61,784.4 um2 (242.4 x 254.9 um) | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
+| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.6 ps | H-tree report, lfc_top_flat_8 | met |
+| Skew across both levels | <= 100 ps | 79.0 ps at SS, 62.0 ps at FF | H-tree report, lfc_top_flat_8 | met |
+| Hold buffers, share of cell area | < 8% at each level | bank 6.62%, top 6.57% | target script | met |
+| SLVT share of cells | <= 32% | bank 2.3%, top 8.8%, all 5.7% | target script | met |
+| Partition utilization | 54% | 56.1% | lfc_bank_signoff_14 | met, within the check's 3 points |
+| Outline | bank <= 9,100 um2, top <= 62,000 um2 | bank 9,019.3 um2 (90.8 x 99.4 um), top 61,784.4 um2 (242.4 x 254.9 um) | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
 | Plain channels | <= 12 um | 10.82 um | target script | met |
-| Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_13 | met |
-| Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_11, target script | met |
-| Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
-| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650) | lfc_bank_signoff_13, lfc_top_signoff_11 | met on the windows checked |
-| Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 302.6 ps at SS | lfc_bank_signoff_13, lfc_top_signoff_11 | met |
-| Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_11 | met |
-| Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_11 | met |
-| Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_11 | met |
-| Cells | about 115,000 as placed | 135,648 (top 71,308, banks 4 x 16,085); synthesis 38,605 and 12,418 | target script | met within the check's 20% |
+| Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_14 | met |
+| Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_12, target script | met |
+| Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
+| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130) | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2 | met on the windows checked |
+| Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 307.8 ps at SS | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
+| Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_12 | met |
+| Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_12 | met |
+| Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_12 | met |
+| Cells | about 115,000 as placed | 135,080 (top 70,740, banks 4 x 16,085); synthesis 38,605 and 12,418 | target script | met within the check's 20% |
 | SRAM macros | 38 | 38 | target script | met |
-| Coverage and mutants | 90% of lines and branches; the sign-off's mutant bars | 100%; mutants killed 90.0% and 95.0% at the top, 93.3% and 90.0% at the bank, with the survivors listed below | lfc_top_signoff_11, lfc_bank_signoff_13 | met |
-| `clC_dlv_ready` paths (review finding R1), SS | >= 0 | +20.4, +32.6, +27.4 and +28.7 ps | lfc_top_ready_1 (`make ready-paths` at a1296ac on the release layout) | met |
+| Coverage and mutants | 90% of lines and branches; the sign-off's mutant bars | 100%; mutants killed 90.0% and 95.0% at the top, 93.3% and 90.0% at the bank, with the survivors listed below | lfc_top_signoff_12, lfc_bank_signoff_14 | met |
+| `clC_dlv_ready` paths (review finding R1), SS | >= 0 | +19.0, +32.5, +27.3 and +28.9 ps | lfc_top_ready_2 (`make ready-paths` on the release layout) | met |
 
-"The target script" is release 1.0's run of `make targets` on these runs,
+"The target script" is release 1.1's run of `make targets` on these runs,
 and the H-tree report is the one its `make handoff` wrote.
 
 Timing through the register files rests on their typical-only views, so those
@@ -122,34 +122,32 @@ states more than the requirements' 1.2 and 1.5 mW.
 Closed: the specification, interface, integration and review documents; the
 two protocol models; the RTL of both levels at full size; the self-checking
 testbench; both levels' layouts from RTL to GDS in one clean-checkout run,
-each with SIGNOFF PASS, and the bank's release run; the top's floorplan, power grid, scan,
-H-tree and clock trees with every clock target; its routing with no router
-violation, LVS clean, timing met at SS, TT and FF in both modes, slew within
-the limit, and static drop within its 2.0% share; the partitions' minimum
-(hold) budgets, derived for all four placements; flat hold at SS and FF and
-flat setup at FF; the hand-off views with the H-tree's tap and insertion
-report, built by `make handoff`; the routed timing of review finding R1;
-CI, green in a fresh clone with an empty HOME at commit 06104b2 (run ci_10).
+each with SIGNOFF PASS, and both levels' release runs; the top's floorplan,
+power grid, scan, H-tree and clock trees with every clock target; its
+routing with no router violation, LVS clean, timing met at SS, TT and FF in
+both modes, slew within the limit, and static drop within its 2.0% share;
+the partitions' minimum (hold) budgets, derived for all four placements;
+flat setup and hold at SS and FF in both modes; the hand-off views with the
+H-tree's tap and insertion report, built by `make handoff`; the routed
+timing of review finding R1; CI, green in a fresh clone with an empty HOME
+(run ci_12, see below).
 
 Open, each in `signoff/pending` with its figure:
 
-- `flat.budgets`: 48 maximum output budgets of `out_*` missed at SS by up
-  to 144.1 ps. Three trials are recorded in `runs/lfc_top_budgets_2.rst`:
+- `flat.budgets`: 39 maximum output budgets of `out_*` missed at SS by up
+  to 138.7 ps. Three trials are recorded in `runs/lfc_top_budgets_2.rst`:
   an 800 ps budget, which the partition can carry, held every `out_*` port
   but lost three others and the skew target; closing the top on a budget
   view of the partition met at placement but did not route; and the same
   at a lower placement density overflowed the global route at the crossing
-  north of the centre.
-- `flat.scan_out_setup`: the 1.5 ps flat setup miss on `scan_out[33]` in the
-  functional mode, described above. On a copy of the release layout, an ECO
-  step that sizes up the weak port buffers of outputs with long wires took
-  flat setup to +6.0 ps (`runs/lfc_top_eco_23.rst`); it is not in the flow,
-  since the release was signed off without it.
+  north of the centre. Registering the egress beats would cost a cycle that
+  the 16-cycle forward latency bound does not leave.
 - `drc.whole_layout` (a `tool:` row): sign-off's deck checks 130 of the top's
-  650 windows, drawn anew by each run, and has found no marker beyond a stock
-  block's in three draws. The flow's deck on the whole bank alone was stopped
-  after 72 minutes on its front-end rules, so the whole top was not checked;
-  the router's own rule check covers the whole die's wiring.
+  650 windows a run and has no setting for the whole die. Three draws on
+  release 1.1's layout, and three on earlier layouts, found no marker beyond
+  a stock block's. The flow's deck on the whole bank alone was stopped after
+  72 minutes on its front-end rules, so the whole top was not checked; the
+  router's own rule check covers the whole die's wiring.
 - `top.placement_buffers`: global placement's timing mode keeps about 12,500
   buffers in the top. Two settings were tried and rejected, and a lower
   density, tried with the budget view, overflowed the global route.
@@ -158,9 +156,11 @@ Open, each in `signoff/pending` with its figure:
   two change nothing that the pins show and one needs 2^21 events
   (`runs/bench_mutants_1.rst`). No better test has been found.
 
-Open outside `signoff/pending`: the top's `signoff run --release`, which
-failed on its record check alone because it ran on a copy holding the old
-figures row (see Status), has not been run again on the recorded row.
+Weaknesses outside `signoff/pending`: the ECO round's own slew check with
+`scan_en` left free, which is stricter than either mode, puts seven scan
+enable pins of push port 1 up to 0.29 ps over the 320 ps limit on the
+router's extraction (sign-off read 307.8 ps at worst on them); and the
+router does not repeat a route exactly (see Release 1.1).
 
 ## RTL freeze
 
@@ -205,5 +205,5 @@ trial in `runs/lfc_top_budgets_2.rst`; the flow does not use it.
 - `doc/integration.rst`: the integrator's guide
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `model/README.rst`: the protocol models and their results
-- `runs/`: the run table (`runs/runs.csv`), the run records, and `runs/release_1.rst` for release 1.0
+- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0 and `runs/release_2.rst` for release 1.1
 - `tools/README.rst`: the tools, their versions and the step each one runs
