@@ -152,6 +152,32 @@ one north of the centre. A lower density spread the cells further and made
 that crossing worse; why it drew more wires through it was not traced. The
 run was stopped at the global route, and rejected.
 
+The worst path in release 1.1
+-----------------------------
+
+Release 1.1's flat timing (lfc_top_flat_8) missed 39 ``out_*`` budgets at
+SS. Its boundary report gives the worst path out of ``u_bank3``'s
+``out_port[1]``, which meets setup by +35.2 ps flat, split here by where
+its delay is spent::
+
+    370.03 ^ u_bank3/u_egress.out_port[1]$_DFF_P_/CLK
+    494.99 v u_bank3/hold5568/Y (HB1xp67_ASAP7_75t_R)         in the bank, 46.5 ps of it a hold buffer
+    877.37 ^ rebuffer14918/Y (BUFx2_ASAP7_75t_L)              six buffers, an OR3 and an inverter across the die
+   1001.91 ^ _54309_/Y (AO32x1_ASAP7_75t_R)                   124.5 ps
+   1104.32 ^ _54310_/Y (AO221x1_ASAP7_75t_R)                  102.4 ps
+   1192.24 ^ _54314_/Y (AO32x1_ASAP7_75t_R)
+   1255.40 ^ delivery[0].u_port.output_record[39]$_DFFE_PP_/D  after a 63.1 ps hold buffer
+
+The beat leaves the south-east partition and ends in the output register of
+delivery port 0 on the north edge, west of the centre, so it crosses the die
+diagonally, about 380 ps from the partition's pin to the last buffer. The
+delivery port's select logic then takes about 315 ps in four gates, two of
+them single-strength cells over 100 ps each, and a hold buffer stands at
+the register's input. The top's flow saw the path meet and repaired
+nothing on it. Stronger select gates, and hold delay moved off the shared
+end of these paths, would take some of the 138.7 ps; the wire across the
+die stays. None of this was tried.
+
 What failed or went unchecked
 -----------------------------
 
