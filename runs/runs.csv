@@ -159,6 +159,7 @@ lfc_top_drc_1,lfc_top,drc,not run,not run,not run,0,0,not recorded,ef2e290,signo
 lfc_top_drc_2,lfc_top,drc,not run,not run,not run,0,0,not recorded,ef2e290,signoff run --only drc --seed 4 on the same copy at four cores: 130 of 650 windows; no marker beyond a stock block's; 2377 s
 lfc_bank_release_2,lfc_bank,eco,6.6,0.0,8.2,0,0,2663,ef2e290,signoff run --release on a copy of release 1.1's bank build: SIGNOFF PASS with 28 checks (record passes)
 ci_11,ci,ci,not run,not run,not run,not run,not run,not recorded,db13563,.ci/run in a fresh clone with HOME unset beside release 1.1's sign-off runs: 12 steps pass in 1103 s
+ci_12,ci,ci,not run,not run,not run,not run,not run,not recorded,0a547a9,.ci/run in a fresh clone with HOME unset: 12 steps pass in 907 s
 lfc_top_ready_2,lfc_top,eco,19.0,0.0,not run,0,0,not recorded,ef2e290,make ready-paths on release 1.1's layout (routing run 18 with lfc_top_eco_24; sign-off's SS parasitics of lfc_top_signoff_12; the bank's SS view): clC_dlv_ready paths of clusters 0 to 3 meet setup at SS by 19.0 32.5 27.3 and 28.9 ps
 lfc_top_signoff_12,lfc_top,eco,20.6,0.0,4.2,0,0,11519,ef2e290,release 1.1: whole sign-off with --record: SIGNOFF PASS with 28 checks; timing audit finished in 2 h 41 min; drop 1.89% and 1.97%; DRC on 130 of 650 windows with no marker beyond a stock block's; no slew pin over (worst 307.8 ps on a scan enable pin); 70740 cells placed; power 341.5 mW with the partitions; the same four mutant survivors
 lfc_top_flat_8,lfc_top,eco,20.6,0.0,4.2,0,0,not recorded,ef2e290,release 1.1's flat timing and targets: setup +20.6 ps at SS in func and +198.4 ps at FF; hold +35.9 ps at SS and +4.2 ps at FF; 39 of 5624 budgets missed at SS (out_* maximum; worst u_bank3/out_port[1] 788.7 ps against 650 ps) and none at FF; 18 of 18 targets pass (drop sums 2.297% and 2.287%; cells 135080; skew 79.0 and 62.0 ps)

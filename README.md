@@ -179,8 +179,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 802 s
-at commit 06104b2 (run ci_10).
+what it needs first. A run in a fresh clone with an empty HOME took 907 s
+at commit 0a547a9 (run ci_12).
 
 | Command | What it does |
 |---|---|
