@@ -108,3 +108,35 @@ macro-pin-trial:
 	  TRIAL_ATTEMPT=$(MACRO_PIN_ATTEMPT) TRIAL_COMB=$(MACRO_PIN_COMB); \
 	  $(call run_layout,$(MACRO_PIN_LOG),scripts/macro_pin_trial.tcl)
 	@grep '^trial:' $(MACRO_PIN_LOG)
+
+# Run the flow's DRC deck over the whole die of the top, tile by tile
+# Sign-off's deck checks a sample of the top's windows (signoff/pending, drc.whole_layout); this stands in for
+# the rest. A rule counts as the top's own unless the stock flow's example block, built here first, breaks it
+# too, or a passing sign-off DRC run on a sample of the same die found it (DRC_SIGNOFF_MARKERS, the run's
+# drc/violations.txt). DRC_INJECT=1 adds an M2 width fault to the first tile, to see the check fail.
+DRC_WHOLE_DIR := $(TARGETS_DIR)/drc_whole$(if $(DRC_INJECT),_inject)
+DRC_STOCK_DIR := $(TARGETS_DIR)/drc_stock
+DRC_STOCK_GDS := $(DRC_STOCK_DIR)/flow/results/asap7/gcd/base/6_final.gds
+DRC_GDS ?= $(TOP_DIR)/final.gds
+DRC_JOBS ?= 8
+DRC_FIRST_CORE ?= 0
+DRC_LIMIT ?= 0
+DRC_SIGNOFF_MARKERS ?= $(TOP_SIGNOFF_DIR)/drc/violations.txt
+DRC_RESUME ?=
+DRC_PYTHON = $${PYTHON_EXE:-python3}
+$(DRC_STOCK_GDS):
+	@mkdir -p $(DRC_STOCK_DIR)/flow
+	@cd $(DRC_STOCK_DIR)/flow && env -u MAKEFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk NUM_CORES=2 > build.log 2>&1 \
+	  || { tail -20 build.log; exit 1; }
+$(DRC_STOCK_DIR)/deck/result.json: $(DRC_STOCK_GDS) scripts/drc_whole.py
+	@$(DRC_PYTHON) scripts/drc_whole.py --gds $< --out $(@D) --jobs 1 --first-core $(DRC_FIRST_CORE) \
+	  --record-only > $(DRC_STOCK_DIR)/deck.log 2>&1 || { tail -20 $(DRC_STOCK_DIR)/deck.log; exit 1; }
+	@grep '^drc_whole: rule' $(DRC_STOCK_DIR)/deck.log
+.PHONY: drc-whole
+drc-whole: $(DRC_STOCK_DIR)/deck/result.json
+	@mkdir -p $(DRC_WHOLE_DIR)
+	@$(DRC_PYTHON) scripts/drc_whole.py --gds $(DRC_GDS) --out $(DRC_WHOLE_DIR) --jobs $(DRC_JOBS) \
+	  --first-core $(DRC_FIRST_CORE) --limit $(DRC_LIMIT) --stock $< \
+	  $(foreach list,$(DRC_SIGNOFF_MARKERS),--stock $(list)) $(if $(DRC_INJECT),--inject) $(if $(DRC_RESUME),--resume) \
+	  2>&1 | tee $(DRC_WHOLE_DIR)/drc_whole.log | grep -v ' ran in '
