@@ -9,7 +9,9 @@ itself, so that every point of the die is checked once and the cut edges in
 the halo are ignored. Markers that two tiles share are counted once.
 
 It reads a GDS, not a database, and it judges nothing beyond the deck's own
-rules. A rule broken in the die is reported with its count; --stock names a
+rules. A macro that has no layout in the GDS (a black box) is drawn as the
+pin shapes of its LEF, given with --lef, so that the wires and vias that
+land on its pins meet metal there. A rule broken in the die is reported with its count; --stock names a
 result file of the same script on a block that the stock flow built, and a
 rule counts as the project's own only if that block does not break it, nor
 does any other list given with --stock (the rules in the markers of a
@@ -52,6 +54,8 @@ def parse_args():
     parser.add_argument("--halo", type=float, default=2.0, help="halo around each tile in um")
     parser.add_argument("--jobs", type=int, default=8, help="tiles run side by side, one core each")
     parser.add_argument("--first-core", type=int, default=0, help="first core to pin the jobs to")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF of a macro that has no layout in the GDS: its pins are drawn in metal")
     parser.add_argument("--stock", action="append", default=[],
                         help="rules already judged: result.json of this script on a stock block, or the marker list "
                              "(violations.txt, rule first) of a passing sign-off DRC run on a window sample")
@@ -64,14 +68,57 @@ def parse_args():
     return parser.parse_args()
 
 
-def load(path):
+# The kit's metal layers in its GDS, as the deck reads them
+METAL = {f"M{n}": (number, 0) for n, number in
+         zip(range(1, 10), (19, 20, 30, 40, 50, 60, 70, 80, 90))}
+
+
+def lef_pins(paths):
+    """Each macro's pin rectangles from its LEF, as (layer, x0, y0, x1, y1) in um; obstructions are left out."""
+    pins = {}
+    for path in paths:
+        macro = layer = None
+        in_pin = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    pins.setdefault(macro, [])
+                elif words[0] == "PIN":
+                    in_pin = True
+                elif words[0] == "OBS":
+                    in_pin = False
+                elif words[0] == "END" and len(words) > 1 and macro and words[1] == macro:
+                    macro = None
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT" and in_pin and macro:
+                    if layer not in METAL:
+                        sys.exit(f"drc_whole: {path}: pin on layer {layer}, which has no GDS layer here")
+                    pins[macro].append((layer, *map(float, words[1:5])))
+    return pins
+
+
+def load(path, lefs=()):
+    """Read the GDS, and draw the LEF pins of each macro that has no layout in it, as sign-off takes them."""
     layout = kdb.Layout()
     options = kdb.LoadLayoutOptions()
     layout.read(path, options)
     tops = layout.top_cells()
     if len(tops) != 1:
         sys.exit(f"drc_whole: {path} has {len(tops)} top cells, expected 1")
-    return layout, tops[0]
+    drawn = []
+    for macro, rects in lef_pins(lefs).items():
+        cell = layout.cell(macro)
+        if cell is None or not cell.is_empty():
+            continue
+        for layer, x0, y0, x1, y1 in rects:
+            cell.shapes(layout.layer(*METAL[layer])).insert(kdb.DBox(x0, y0, x1, y1))
+        drawn.append(f"{macro} ({len(rects)} pin shapes)")
+    return layout, tops[0], drawn
 
 
 def tiles_of(box, edge):
@@ -161,7 +208,7 @@ def marker_boxes(report):
 
 
 def run_tiles(args, tiles, worker, workers):
-    layout, top = load(args.gds)
+    layout, top, _ = load(args.gds, args.lef)
     if args.inject:
         inject_fault(layout, top, tiles[0][1])
     core = args.first_core + worker
@@ -227,7 +274,9 @@ def main():
         shutil.rmtree(os.path.join(args.out, "work"), ignore_errors=True)
     os.makedirs(os.path.join(args.out, "tiles"), exist_ok=True)
     os.makedirs(os.path.join(args.out, "work"), exist_ok=True)
-    layout, top = load(args.gds)
+    layout, top, drawn = load(args.gds, args.lef)
+    for text in drawn:
+        print(f"drc_whole: black box drawn as its LEF pins: {text}", flush=True)
     die = top.dbbox()
     top_name = top.name
     tiles = tiles_of(die, args.tile)

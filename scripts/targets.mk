@@ -113,7 +113,7 @@ macro-pin-trial:
 # Sign-off's deck checks a sample of the top's windows (signoff/pending, drc.whole_layout); this stands in for
 # the rest. A rule counts as the top's own unless the stock flow's example block, built here first, breaks it
 # too, or a passing sign-off DRC run on a sample of the same die found it (DRC_SIGNOFF_MARKERS, the run's
-# drc/violations.txt). DRC_INJECT=1 adds an M2 width fault to the first tile, to see the check fail.
+# drc/violations.txt). Macros with no layout are drawn as their LEF pins, as sign-off takes them. DRC_INJECT=1 adds an M2 width fault to the first tile, to see the check fail.
 DRC_WHOLE_DIR := $(TARGETS_DIR)/drc_whole$(if $(DRC_INJECT),_inject)
 DRC_STOCK_DIR := $(TARGETS_DIR)/drc_stock
 DRC_STOCK_GDS := $(DRC_STOCK_DIR)/flow/results/asap7/gcd/base/6_final.gds
@@ -138,5 +138,6 @@ drc-whole: $(DRC_STOCK_DIR)/deck/result.json
 	@mkdir -p $(DRC_WHOLE_DIR)
 	@$(DRC_PYTHON) scripts/drc_whole.py --gds $(DRC_GDS) --out $(DRC_WHOLE_DIR) --jobs $(DRC_JOBS) \
 	  --first-core $(DRC_FIRST_CORE) --limit $(DRC_LIMIT) --stock $< \
+	  $(foreach lef,$(TOP_MACRO_LEFS) $(BANK_MACRO_LEFS),--lef $(lef)) \
 	  $(foreach list,$(DRC_SIGNOFF_MARKERS),--stock $(list)) $(if $(DRC_INJECT),--inject) $(if $(DRC_RESUME),--resume) \
 	  2>&1 | tee $(DRC_WHOLE_DIR)/drc_whole.log | grep -v ' ran in '
