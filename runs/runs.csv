@@ -165,3 +165,10 @@ lfc_top_signoff_12,lfc_top,eco,20.6,0.0,4.2,0,0,11519,ef2e290,release 1.1: whole
 lfc_top_flat_8,lfc_top,eco,20.6,0.0,4.2,0,0,not recorded,ef2e290,release 1.1's flat timing and targets: setup +20.6 ps at SS in func and +198.4 ps at FF; hold +35.9 ps at SS and +4.2 ps at FF; 39 of 5624 budgets missed at SS (out_* maximum; worst u_bank3/out_port[1] 788.7 ps against 650 ps) and none at FF; 18 of 18 targets pass (drop sums 2.297% and 2.287%; cells 135080; skew 79.0 and 62.0 ps)
 lfc_top_release_2,lfc_top,eco,20.6,0.0,4.2,0,0,11519,ef2e290,signoff run --release on a copy of release 1.1's build with the committed figures row of release 1.0: SIGNOFF PASS with 29 checks (record 19 of 19 within its bars); 9120 s
 release_2,both,release,not recorded,not recorded,not recorded,0,0,not recorded,ef2e290,make signoff from a clean checkout of commit ef2e290 in 12158 s: both levels SIGNOFF PASS; handoff targets scan shifts and xcheck pass; flat timing fails on 39 out_* budgets at SS; signoff run --release passes at both levels; runs/release_2.rst
+lfc_top_route_19,lfc_top,route,12.0,0.0,10.4,0,0,not recorded,d7de39f,rebuild of the top at four threads with release 1.1's flow (make top-route): the figures of routing run 17 (0 router violations; +12.0 ps setup and +10.4 ps hold on the router's extraction) since the router's passes on nets at their slew or load limit ended on its wall-clock budget; not signed off whole; runs/lfc_top_drc_4.rst
+lfc_top_eco_25,lfc_top,eco,10.9,0.0,10.3,0,0,not recorded,d7de39f,ECO round of release 1.1's flow on routing run 19: the figures of lfc_top_eco_23 (11 output port buffers sized up; 621 buffers on the scan enable; 970 nets routed again with 0 router violations; no pin over the slew limit with scan_en free)
+lfc_bank_drc_3,lfc_bank,drc,not run,not run,not run,0,0,not recorded,d7de39f,signoff run --only drc lvs on the rebuilt bank at four cores: both pass; DRC on 36 of 100 windows with 17677 markers in 8 rules that stock blocks break (as release 1.1)
+lfc_top_drc_3,lfc_top,drc,not run,not run,not run,0,0,not recorded,d7de39f,signoff run --only drc --seed 5 on lfc_top_eco_25's layout at four cores: 130 of 650 windows; no marker beyond a stock block's; 101944 markers in 14 rules that stock blocks break; 3442 s
+lfc_bank_drc_2,lfc_bank,drc,not run,not run,not run,0,0,not recorded,d0b4155,make drc-whole on the rebuilt bank: the flow's deck on all 25 flattened 20 um tiles (2 um halo) in 4386 s at two cores; 39813 markers in 9 rules; none beyond the gcd stock block's and the sign-off draws' (4 LIG.LISD.S.7 inside one TIELOx1 are held only by lfc_top_drc_3's list); black boxes not drawn; an injected 10 nm M2 wire failed the check (M2.W.1); runs/lfc_top_drc_4.rst
+lfc_top_drc_4,lfc_top,drc,not run,not run,not run,0,264,not recorded,b079b6e,make drc-whole on lfc_top_eco_25's layout: the flow's deck on all 169 flattened 20 um tiles with black boxes drawn as their LEF pins (84 tiles run again after the first run's 1408 M4.W.3 markers at the bare via landings on the descriptor macros); 431780 markers in 16 rules; FAIL on 264 markers (208 M4.S.2 and 56 M4.W.5) all of which coincide with markers of the register file's LEF pins drawn alone; none from the top's own wiring; runs/lfc_top_drc_4.rst
+ci_13,ci,ci,not run,not run,not run,not run,not run,not recorded,d0b4155,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1143 s

@@ -52,10 +52,13 @@ Flat timing of both levels itself meets setup and hold at SS and FF in both
 modes. Every other target in the table is met.
 
 The figures below come from release 1.1's run at commit ef2e290, recorded
-in `runs/release_2.rst`. The commits after it add the records of that run,
-the documents' figures, the pictures, the top's figures row in
-`runs/signoff.csv` and a note in `tools/README.rst`; none of them changes
-the RTL, the constraints or a layout script.
+in `runs/release_2.rst`, except where the DRC row names the whole-die runs
+lfc_bank_drc_2 and lfc_top_drc_4 (commits d0b4155 and b079b6e, on a rebuild
+of the same flow at commit d7de39f). The commits after ef2e290 add the
+records of these runs, the documents' figures, the pictures, the top's
+figures row in `runs/signoff.csv`, notes in `tools/README.rst` and the
+whole-die DRC script with its make target; none of them changes the RTL,
+the constraints or a layout script.
 
 ## Release 1.1
 
@@ -99,7 +102,7 @@ on them.
 | Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_14 | met |
 | Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_12, target script | met |
 | Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
-| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130) | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2 | met on the windows checked |
+| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130); over the whole die of a rebuild with the same flow, the project's own tiled run of the deck finds none at the bank and, at the top, only 264 markers that are the register file abstract's own pins | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2; lfc_bank_drc_2, lfc_top_drc_4 | met on the windows that sign-off checks; the whole top open |
 | Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 307.8 ps at SS | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
 | Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_12 | met |
 | Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_12 | met |
@@ -130,7 +133,7 @@ the partitions' minimum (hold) budgets, derived for all four placements;
 flat setup and hold at SS and FF in both modes; the hand-off views with the
 H-tree's tap and insertion report, built by `make handoff`; the routed
 timing of review finding R1; CI, green in a fresh clone with an empty HOME
-(run ci_12, see below).
+(run ci_13, see below).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -144,10 +147,14 @@ Open, each in `signoff/pending` with its figure:
   the 16-cycle forward latency bound does not leave.
 - `drc.whole_layout` (a `tool:` row): sign-off's deck checks 130 of the top's
   650 windows a run and has no setting for the whole die. Three draws on
-  release 1.1's layout, and three on earlier layouts, found no marker beyond
-  a stock block's. The flow's deck on the whole bank alone was stopped after
-  72 minutes on its front-end rules, so the whole top was not checked; the
-  router's own rule check covers the whole die's wiring.
+  release 1.1's layout, and a fourth on a rebuild with the same flow, found
+  no marker beyond a stock block's. Standing in for the rest, `make
+  drc-whole` runs the flow's deck over every 20 um tile of the die
+  (`runs/lfc_top_drc_4.rst`). On the rebuild it passes on the whole bank, and
+  fails at the top on 264 markers inside the two descriptor macros, each the
+  same as a marker of the macro's LEF pins drawn alone (24 nm signal pins 24
+  nm from the supply strips); none comes from the top's wiring, but the
+  check does not tell such markers apart itself, so its verdict stays FAIL.
 - `top.placement_buffers`: global placement's timing mode keeps about 12,500
   buffers in the top. Two settings were tried and rejected, and a lower
   density, tried with the budget view, overflowed the global route.
@@ -179,8 +186,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 907 s
-at commit 0a547a9 (run ci_12).
+what it needs first. A run in a fresh clone with an empty HOME took 1,143 s
+at commit d0b4155 (run ci_13).
 
 | Command | What it does |
 |---|---|
@@ -193,6 +200,7 @@ at commit 0a547a9 (run ci_12).
 | `make flat-timing`, `make targets` | Flat timing across both levels, and the targets that sign-off does not judge |
 | `make ready-paths` | Routed timing of each cluster's `clC_dlv_ready` path at SS (review finding R1) |
 | `make signoff` | Every level from a clean checkout to GDS, each level's whole sign-off with its figures recorded, the hand-off views, then the project's own checks (`SIGNOFF_CORES` sets the sign-off's jobs, 4 by default) |
+| `make drc-whole` | The flow's DRC deck over the whole die of the top, tile by tile, judged against the stock flow's example block and a passing sign-off draw (`DRC_GDS`, `DRC_JOBS` and `DRC_SIGNOFF_MARKERS` choose the layout, the cores and the draw; about 2.3 hours on nine cores for the top) |
 | `make macro-pin-trial` | The descriptor macro routed alone, a diagnostic of its pin access that the flow does not use |
 
 `scripts/budget_view.py` writes the budget view of the bank used by the
