@@ -420,9 +420,13 @@ where the layout changes to close them.
      - Sign-off's deck checks 130 of the block's 650 windows of 10 um a run.
        Three draws on this layout found no marker beyond a stock block's
        (lfc_top_signoff_12, and lfc_top_drc_1 and lfc_top_drc_2 with two
-       more seeds), as did three on earlier layouts. The whole die was not
-       checked by the deck; the router's own rule check covers the whole
-       die's wiring
+       more seeds), as did three on earlier layouts. On a rebuild with the
+       same flow, the project's run of the deck over all 169 tiles of the die
+       (``make drc-whole``, lfc_top_drc_4) found, beyond a stock block's
+       rules, only 264 markers inside the two descriptor macros, each the
+       same as a marker of the register file's LEF pins drawn alone; its
+       verdict stays FAIL, since it does not tell those apart itself. The
+       router's own rule check covers the whole die's wiring
    * - ``top.placement_buffers``
      - Global placement's timing mode keeps about 12,500 buffers in the top;
        two settings that drop them were tried and rejected (lfc_top_place_20,
