@@ -172,3 +172,4 @@ lfc_top_drc_3,lfc_top,drc,not run,not run,not run,0,0,not recorded,d7de39f,signo
 lfc_bank_drc_2,lfc_bank,drc,not run,not run,not run,0,0,not recorded,d0b4155,make drc-whole on the rebuilt bank: the flow's deck on all 25 flattened 20 um tiles (2 um halo) in 4386 s at two cores; 39813 markers in 9 rules; none beyond the gcd stock block's and the sign-off draws' (4 LIG.LISD.S.7 inside one TIELOx1 are held only by lfc_top_drc_3's list); black boxes not drawn; an injected 10 nm M2 wire failed the check (M2.W.1); runs/lfc_top_drc_4.rst
 lfc_top_drc_4,lfc_top,drc,not run,not run,not run,0,264,not recorded,b079b6e,make drc-whole on lfc_top_eco_25's layout: the flow's deck on all 169 flattened 20 um tiles with black boxes drawn as their LEF pins (84 tiles run again after the first run's 1408 M4.W.3 markers at the bare via landings on the descriptor macros); 431780 markers in 16 rules; FAIL on 264 markers (208 M4.S.2 and 56 M4.W.5) all of which coincide with markers of the register file's LEF pins drawn alone; none from the top's own wiring; runs/lfc_top_drc_4.rst
 ci_13,ci,ci,not run,not run,not run,not run,not run,not recorded,d0b4155,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1143 s
+ci_14,ci,ci,not run,not run,not run,not run,not run,not recorded,399c648,.ci/run in a fresh clone with HOME unset: 12 steps pass in 833 s

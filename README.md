@@ -133,7 +133,7 @@ the partitions' minimum (hold) budgets, derived for all four placements;
 flat setup and hold at SS and FF in both modes; the hand-off views with the
 H-tree's tap and insertion report, built by `make handoff`; the routed
 timing of review finding R1; CI, green in a fresh clone with an empty HOME
-(run ci_13, see below).
+(run ci_14, see below).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -186,8 +186,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 1,143 s
-at commit d0b4155 (run ci_13).
+what it needs first. A run in a fresh clone with an empty HOME took 833 s
+at commit 399c648 (run ci_14).
 
 | Command | What it does |
 |---|---|
