@@ -149,6 +149,10 @@ judged here. The top's run below drew them, in all four copies of the bank.
 lfc_top_drc_4: the top's whole die
 ----------------------------------
 
+A run of the hierarchical first version on the top was stopped about
+an hour in, once the bank had shown that version's undercount, and its
+tiles were discarded.
+
 First run, without the black boxes' pins: ``make drc-whole DRC_JOBS=9``
 ran the 169 tiles in 8,299 s on nine cores and found 432,550 markers in 15
 rules. Against the stock block and lfc_top_drc_3's list, one rule was left:

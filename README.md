@@ -49,7 +49,15 @@ and 5,752 in shift), every one a maximum output delay of `out_*` (worst
 with the partitions' real views, which leave their outputs early, and it
 spends the difference on the wires and logic before the delivery ports.
 Flat timing of both levels itself meets setup and hold at SS and FF in both
-modes. Every other target in the table is met.
+modes.
+
+A second own check, added after the release, is not met either. Sign-off's
+DRC checks a sample of the top's windows; `make drc-whole` runs the same deck
+over the whole die, and on a rebuild with release 1.1's flow it fails at the
+top on 264 markers inside the two descriptor macros (lfc_top_drc_4). Each is
+a marker of the register file's LEF pins alone, not of the top's wiring, but
+the check does not tell them apart, so it stays open with
+`drc.whole_layout`. Every other target in the table is met.
 
 The figures below come from release 1.1's run at commit ef2e290, recorded
 in `runs/release_2.rst`, except where the DRC row names the whole-die runs
