@@ -149,8 +149,8 @@ judged here. The top's run below drew them, in all four copies of the bank.
 lfc_top_drc_4: the top's whole die
 ----------------------------------
 
-A run of the hierarchical first version on the top was stopped about
-an hour in, once the bank had shown that version's undercount, and its
+A run of the hierarchical first version on the top was stopped after about
+50 minutes, once the bank had shown that version's undercount, and its
 tiles were discarded.
 
 First run, without the black boxes' pins: ``make drc-whole DRC_JOBS=9``
