@@ -181,8 +181,9 @@ if {[info exists route_reserves]} {
 }
 global_route -allow_congestion -congestion_report_file $run_dir/route_congestion.rpt
 if {![info exists route_options]} { set route_options {} }
+# End the router's passes by iteration count, not wall-clock time, so that the trial repeats
 detailed_route -output_drc $run_dir/route_drc.rpt -bottom_routing_layer $min_layer \
-    -top_routing_layer $max_layer -droute_time_limit $route_time_limit {*}$route_options
+    -top_routing_layer $max_layer -droute_end_iter $route_iterations {*}$route_options
 write_db $run_dir/route.odb
 write_def $run_dir/route.def
 puts "trial: saved $run_dir/route.odb"

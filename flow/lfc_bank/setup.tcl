@@ -60,7 +60,7 @@ set hold_buffers */HB*xp67_ASAP7_75t_*
 
 # Routing
 set route_adjustment 0.25
-set route_time_limit 3000
+set route_iterations 64
 set routed_setup_margin 5
 set routed_hold_margin 15
 

@@ -280,8 +280,9 @@ puts "eco: [dict size $touched] nets rerouted"
 
 # Route the changes
 global_route -end_incremental
+# End the router's passes by iteration count, not wall-clock time, so that the route repeats
 detailed_route -output_drc $::env(BLOCK_DIR)/reports/eco_drc.rpt -bottom_routing_layer $min_layer \
-    -top_routing_layer $max_layer -droute_time_limit $route_time_limit
+    -top_routing_layer $max_layer -droute_end_iter $route_iterations
 
 # Fill the rows again
 filler_placement $fill_cells

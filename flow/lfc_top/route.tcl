@@ -123,14 +123,16 @@ report_stage repaired_route
 report_hold repaired_route
 
 # Route in detail
+# The router's passes end on the iteration count and never on a wall-clock limit, which cut some of them
+# short and let the same inputs route differently from run to run.
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_layer \
-    -top_routing_layer $max_layer -droute_time_limit $route_time_limit
+    -top_routing_layer $max_layer -droute_end_iter $route_iterations
 
 # Repair on extracted wires
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
+    -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer -droute_end_iter $route_iterations]
 set_dont_use [get_lib_cells $hold_buffers]
 
 # Fill the rows

@@ -80,7 +80,7 @@ proc shift_input_holds {} {
 set min_layer M2
 set max_layer M7
 set route_reserves {M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0 M7 0}
-set route_time_limit 1500
+set route_iterations 64
 set routed_setup_margin 5
 set routed_hold_margin 10
 set tap_cell TAPCELL_ASAP7_75t_R
