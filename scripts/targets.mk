@@ -111,9 +111,13 @@ macro-pin-trial:
 
 # Run the flow's DRC deck over the whole die of the top, tile by tile
 # Sign-off's deck checks a sample of the top's windows (signoff/pending, drc.whole_layout); this stands in for
-# the rest. A rule counts as the top's own unless the stock flow's example block, built here first, breaks it
-# too, or a passing sign-off DRC run on a sample of the same die found it (DRC_SIGNOFF_MARKERS, the run's
-# drc/violations.txt). Macros with no layout are drawn as their LEF pins, as sign-off takes them. DRC_INJECT=1 adds an M2 width fault to the first tile, to see the check fail.
+# the rest. Macros with no layout are drawn as their LEF pins, as sign-off takes them, and a marker inside one
+# passes only if the same pins drawn alone give it. Any other marker counts as the top's own unless the stock
+# flow's example block, built here first, breaks its rule too, or a passing sign-off DRC run on a sample of
+# the same die found it (DRC_SIGNOFF_MARKERS, the run's drc/violations.txt). DRC_INJECT=1 adds an M2 width
+# fault to the first tile and DRC_INJECT=macro an M4 wire beside a register file pin, to see the check fail.
+# DRC_TILES_OVER runs only the tiles over the macros it names, and DRC_RECORD_ONLY=1 runs the tiles without a
+# verdict, for a later DRC_RESUME=1 run to judge.
 DRC_WHOLE_DIR := $(TARGETS_DIR)/drc_whole$(if $(DRC_INJECT),_inject)
 DRC_STOCK_DIR := $(TARGETS_DIR)/drc_stock
 DRC_STOCK_GDS := $(DRC_STOCK_DIR)/flow/results/asap7/gcd/base/6_final.gds
@@ -121,12 +125,15 @@ DRC_GDS ?= $(TOP_DIR)/final.gds
 DRC_JOBS ?= 8
 DRC_FIRST_CORE ?= 0
 DRC_LIMIT ?= 0
+DRC_TILES_OVER ?=
 DRC_SIGNOFF_MARKERS ?= $(TOP_SIGNOFF_DIR)/drc/violations.txt
 DRC_RESUME ?=
+DRC_RECORD_ONLY ?=
 DRC_PYTHON = $${PYTHON_EXE:-python3}
 $(DRC_STOCK_GDS):
 	@mkdir -p $(DRC_STOCK_DIR)/flow
-	@cd $(DRC_STOCK_DIR)/flow && env -u MAKEFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile \
+	@cd $(DRC_STOCK_DIR)/flow && env -u MAKEFLAGS -u MAKELEVEL \
+	  taskset -c $(DRC_FIRST_CORE)-$$(($(DRC_FIRST_CORE) + 1)) make -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk NUM_CORES=2 > build.log 2>&1 \
 	  || { tail -20 build.log; exit 1; }
 $(DRC_STOCK_DIR)/deck/result.json: $(DRC_STOCK_GDS) scripts/drc_whole.py
@@ -139,5 +146,7 @@ drc-whole: $(DRC_STOCK_DIR)/deck/result.json
 	@$(DRC_PYTHON) scripts/drc_whole.py --gds $(DRC_GDS) --out $(DRC_WHOLE_DIR) --jobs $(DRC_JOBS) \
 	  --first-core $(DRC_FIRST_CORE) --limit $(DRC_LIMIT) --stock $< \
 	  $(foreach lef,$(TOP_MACRO_LEFS) $(BANK_MACRO_LEFS),--lef $(lef)) \
-	  $(foreach list,$(DRC_SIGNOFF_MARKERS),--stock $(list)) $(if $(DRC_INJECT),--inject) $(if $(DRC_RESUME),--resume) \
+	  $(foreach macro,$(DRC_TILES_OVER),--over $(macro)) \
+	  $(if $(DRC_RECORD_ONLY),--record-only,$(foreach list,$(DRC_SIGNOFF_MARKERS),--stock $(list))) \
+	  $(if $(DRC_INJECT),--inject $(if $(filter macro,$(DRC_INJECT)),macro,m2)) $(if $(DRC_RESUME),--resume) \
 	  2>&1 | tee $(DRC_WHOLE_DIR)/drc_whole.log | grep -v ' ran in '
