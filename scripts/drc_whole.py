@@ -286,13 +286,14 @@ def write_cell(layout, cell, gds):
 
 
 def run_tiles(args, tiles, worker, workers):
+    core = args.first_core + worker
+    os.sched_setaffinity(0, {core})
     layout, top, macros, placements = load(args.gds, args.lef)
     if args.inject == "m2":
         inject_fault(layout, top, tiles[0][1])
     elif args.inject == "macro":
         wire, _ = macro_fault(macros, placements[0])
         top.shapes(layout.layer(*METAL["M4"])).insert(wire)
-    core = args.first_core + worker
     for index in range(worker, len(tiles), workers):
         name, inner = tiles[index]
         result_path = os.path.join(args.out, "tiles", name + ".json")
@@ -430,6 +431,8 @@ def main():
     # The deck opens its report relative to the GDS's folder, so give it whole paths.
     args.out = os.path.abspath(args.out)
     args.gds = os.path.abspath(args.gds)
+    # Keep the reading, clipping and judging on the check's own cores too, not only the deck.
+    os.sched_setaffinity(0, set(range(args.first_core, args.first_core + max(1, args.jobs))))
     if not args.resume:
         shutil.rmtree(os.path.join(args.out, "tiles"), ignore_errors=True)
         shutil.rmtree(os.path.join(args.out, "work"), ignore_errors=True)
