@@ -12,6 +12,12 @@ rm -f "$LOG_DIR"/*.verdict "$BUILD/targets/targets.log"
 CORES=${SIGNOFF_CORES:-4}
 MAKE_COMMAND=${SIGNOFF_MAKE:-make}
 
+# Cores of the whole-die DRC, which runs beside the top's sign-off
+# Sign-off's jobs are not pinned. The DRC's tiles are pinned to the cores after the first SIGNOFF_CORES, so
+# that it never takes more than DRC_JOBS cores of its own.
+DRC_JOBS=${DRC_JOBS:-6}
+DRC_FIRST_CORE=${DRC_FIRST_CORE:-$CORES}
+
 # Layout targets of each level, to GDS and hand-off views
 # The top's own views come in a step of their own, timed on the flow's extraction of the final route.
 BANK_BUILD="bank-route bank-gds bank-handoff"
@@ -19,7 +25,7 @@ TOP_BUILD="top-route top-gds"
 
 usage() {
     echo "usage: scripts/signoff.sh [--clean] [--steps NAME,NAME...]"
-    echo "steps: tools bank_build top_build top_handoff handoff bank_signoff top_signoff flat_timing targets bank_scan_shift top_scan_shift xcheck"
+    echo "steps: tools bank_build top_build top_handoff handoff bank_signoff top_signoff top_drc_whole flat_timing targets bank_scan_shift top_scan_shift xcheck"
 }
 
 clean=0
@@ -158,6 +164,36 @@ level_signoff() {
     [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS" || "$verdict" == "SIGNOFF PASS "* ]]
 }
 
+# Run the whole-die DRC on the top's GDS, then judge it once the top's sign-off has ended
+# The judgement takes the rules of the markers of this run's own top sign-off (drc/violations.txt), and
+# sign-off writes them only as it ends, since it empties its folder when it starts. So the tiles run first
+# without a verdict, and are judged with DRC_RESUME=1 after top_signoff. Without top_signoff among the steps
+# chosen, they are judged against the markers that an earlier top sign-off left.
+top_drc_whole() {
+    local drc="DRC_JOBS=$DRC_JOBS DRC_FIRST_CORE=$DRC_FIRST_CORE" status
+    if [ $((DRC_FIRST_CORE + DRC_JOBS)) -gt "$(nproc)" ]; then
+        echo "signoff.sh: top_drc_whole needs cores $DRC_FIRST_CORE to $((DRC_FIRST_CORE + DRC_JOBS - 1)), and this machine has $(nproc)"
+        return 1
+    fi
+    $MAKE_COMMAND drc-whole $drc DRC_RECORD_ONLY=1 || return 1
+    if [ -z "$chosen" ] || [[ ",$chosen," == *",top_signoff,"* ]]; then
+        echo "signoff.sh: top_drc_whole tiles done, waiting for top_signoff to judge them"
+        while [ ! -f "$LOG_DIR/top_signoff.status" ]; do
+            sleep 30
+        done
+        if [ "$(cat "$LOG_DIR/top_signoff.status")" != 0 ]; then
+            echo "signoff.sh: top_drc_whole not judged, because top_signoff did not pass"
+            return 1
+        fi
+    else
+        echo "signoff.sh: top_signoff is not among the steps, so top_drc_whole is judged against the markers an earlier top sign-off left"
+    fi
+    $MAKE_COMMAND drc-whole $drc DRC_RESUME=1
+    status=$?
+    echo "signoff.sh: top_drc_whole: $(grep -E '^drc_whole: [0-9]+ tiles' "$BUILD/targets/drc_whole/drc_whole.log" | tail -1)"
+    return $status
+}
+
 # Start from nothing when asked
 # make clean removes both levels' databases and sign-off folders in this build tree.
 if [ "$clean" -eq 1 ]; then
@@ -165,15 +201,17 @@ if [ "$clean" -eq 1 ]; then
 fi
 
 # Build and judge
-# The bank is judged while the top is built, and the top's shorter steps run during its sign-off. The top's
-# sign-off starts only after the bank's has finished, since it reads the bank's run. The flat timing and the
-# targets read what both sign-off runs leave, so they come last.
+# The bank is judged while the top is built, and the top's shorter steps and its whole-die DRC run during its
+# sign-off. The top's sign-off starts only after the bank's has finished, since it reads the bank's run. The
+# flat timing and the targets read what both sign-off runs leave, so they come last, and the whole-die DRC,
+# the longest step, is taken in at the end.
 step tools "" check_tools
 step bank_build tools $MAKE_COMMAND $BANK_BUILD
 start bank_signoff bank_build level_signoff signoff/lfc_bank.toml
 step top_build bank_build $MAKE_COMMAND $TOP_BUILD
 finish bank_signoff
 start top_signoff top_build level_signoff signoff/lfc_top.toml
+start top_drc_whole top_build top_drc_whole
 step top_handoff top_build $MAKE_COMMAND top-handoff
 step bank_scan_shift bank_build $MAKE_COMMAND bank-scan-shift
 step top_scan_shift top_build $MAKE_COMMAND top-scan-shift
@@ -182,6 +220,7 @@ finish top_signoff
 step handoff "bank_signoff top_handoff" $MAKE_COMMAND handoff
 step flat_timing "bank_build top_build" $MAKE_COMMAND -k flat-timing
 step targets "bank_build top_build" $MAKE_COMMAND targets
+finish top_drc_whole
 
 # Summarize
 echo
