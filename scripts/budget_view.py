@@ -7,8 +7,10 @@ partition took its whole share of the budget, and closes its own side of every p
 
 An output's clock-to-output arc is raised to L + period - uncertainty - budget, and an input's setup
 arc to period - uncertainty - L - budget, where L is the partition's mean clock latency from its clock
-pin to its flops. Each table is shifted as a whole, so its slew and load dependence stays. Sign-off and
-the flat check keep the real view.
+pin to its flops. Every entry of a table is raised to that floor, so the arc is the budget's at any slew
+and load where the real arc is faster. The flat budget check counts the partition's own side up to the
+pin at the load that the top puts on it, and a table shifted as a whole would count the load a second
+time. Sign-off and the flat check keep the real view.
 
 usage: budget_view.py IN.lib OUT.lib SDC LATENCY_PS [PERIOD_PS UNCERTAINTY_PS]
 """
@@ -38,20 +40,24 @@ def budget_of(port, direction, table):
 
 
 def shift_values(block, floor):
-    """Shift every values() table of block so that its first entry is at least floor."""
-    numbers = re.search(r'values\s*\(\s*"([-\d.eE+]+)', block)
-    if not numbers:
+    """Raise every entry of the values() table of block to at least floor; return the largest raise."""
+    head, found, tail = block.partition("values")
+    if not found:
         return block, 0.0
-    offset = max(0.0, floor - float(numbers.group(1)))
-    if offset == 0.0:
+    raised = [0.0]
+
+    def clamp(match):
+        values = []
+        for text in match.group(0).split(","):
+            value = float(text)
+            raised[0] = max(raised[0], floor - value)
+            values.append("%.2f" % max(value, floor))
+        return ",".join(values)
+
+    tail = re.sub(r"[-\d.eE+]+(?:,[-\d.eE+]+)*", clamp, tail)
+    if raised[0] <= 0.0:
         return block, 0.0
-
-    def shift(match):
-        return ",".join("%.2f" % (float(v) + offset) for v in match.group(0).split(","))
-
-    head, _, tail = block.partition("values")
-    tail = re.sub(r"[-\d.eE+]+(?:,[-\d.eE+]+)*", shift, tail, count=0)
-    return head + "values" + tail, offset
+    return head + "values" + tail, raised[0]
 
 
 def main():
