@@ -2,7 +2,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_stage route {slow fast}
+
+# Time the top's side of every partition port against its budget
+# A third corner reads the slow libraries with the bank's budget view, in which each port arc takes the
+# partition's whole share of the cycle. The real views leave the top whatever the partition does not use, so
+# without it the flow spends that on its own wires, and the flat budget check misses.
+set eco_corners {slow fast budget}
+open_stage route $eco_corners
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set block [ord::get_db_block]
@@ -47,13 +53,27 @@ puts "eco: [llength $straps] M8 straps, $widened widened to [format %.1f [expr {
 # budgets count from the mean arrival on these wires and the output loads are timed right.
 proc load_parasitics {spef_dir} {
     if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-        foreach {corner name} {slow SS fast FF} {
+        foreach {corner name} {slow SS fast FF budget SS} {
             read_spef -corner $corner $spef_dir/$name.spef
         }
         return "sign-off's parasitics in $spef_dir"
     }
-    read_stage_parasitics $::env(BLOCK_DIR)/route.spef {slow fast}
+    read_stage_parasitics $::env(BLOCK_DIR)/route.spef $::eco_corners
     return "the extraction of the routed stage"
+}
+# Report the worst setup slack of each corner and the worst hold slack, and count the budget misses
+proc report_corners {stage} {
+    foreach corner {slow budget} {
+        set ends [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+        puts "eco: $stage $corner setup WNS [format %.1f $slack] ps"
+    }
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack]
+    puts "eco: $stage fast hold WNS [format %.1f [get_property [lindex $ends 0] slack]] ps"
+    set misses [find_timing_paths -path_delay max -corner budget -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1]
+    puts "eco: $stage [llength $misses] endpoints miss setup on the budget view"
+    return $misses
 }
 # Save the round with its netlist and the top's abstract
 proc save_round {} {
@@ -77,6 +97,7 @@ read_sdc $::env(SDC_FUNC)
 puts "eco: timed on [load_parasitics $::env(ECO_SPEF_DIR)]"
 report_stage eco_start
 report_hold eco_start
+set budget_misses [report_corners eco_start]
 
 # Find the scan enable's leaves that spread too far for one buffer
 # On routing run 15 two leaves of the enable's tree, each with about 45 clock gate and flop pins over up to
@@ -189,11 +210,36 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $port_upsized output port buffers over $port_buffer_span um of wire sized up"
+# Take the hold buffers off the ends of boundary paths that miss their budget
+# A hold buffer at a register's D pin delays every path into it, also the long one from a far partition
+# (63 ps on u_bank3/out_port[1] to delivery port 0 in release 1.1). Hold repair below puts delay back only
+# where a short path needs it and setup leaves room, on the budget view too.
+set hold_freed {}
+foreach end $budget_misses {
+    set pin [get_property $end endpoint]
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set inst [get_cells -of_objects $driver]
+        if {![string match HB* [get_property [get_lib_cells -of_objects $inst] name]]} break
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} break
+        if {[get_full_name $inst] ni $hold_freed} { lappend hold_freed [get_full_name $inst] }
+        set pin [get_pins -of_objects $inst -filter "direction == input"]
+    }
+}
+if {[llength $hold_freed]} {
+    remove_buffers [get_cells $hold_freed]
+}
+puts "eco: [llength $hold_freed] hold buffers taken off the ends of [llength $budget_misses] budget misses"
 # Repair setup only where it misses, by upsizing and buffering
 # Left to itself the setup repair also sizes cells down and swaps their threshold on paths that meet: for a
 # single failing endpoint it changed 30,838 cells of routing run 15, and their nets had to be routed again.
+# The boundary paths that miss their budget are few and far apart, so area is priced low while they are repaired.
 if {[sta::worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_vt_swap -skip_buffer_removal \
+    set_opt_config -area_per_period $eco_area_per_period
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal \
         -skip_pin_swap -skip_gate_cloning
 }
 unset_dont_use [get_lib_cells $hold_buffers]
@@ -284,6 +330,41 @@ global_route -end_incremental
 detailed_route -output_drc $::env(BLOCK_DIR)/reports/eco_drc.rpt -bottom_routing_layer $min_layer \
     -top_routing_layer $max_layer -droute_end_iter $route_iterations
 
+# Route the nets of any violation left again from scratch
+# A first trial of the budget repair left two shorts where the delivery ports' wires crowd north of the arm, and
+# a call that goes on from the same wires did not open them.
+proc violation_nets {report} {
+    set nets {}
+    if {![file exists $report]} { return $nets }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} { lappend nets $name }
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $nets]
+}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set nets {}
+    foreach name [violation_nets $::env(BLOCK_DIR)/reports/eco_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    if {![llength $nets]} break
+    puts "eco: route attempt [expr {$attempt + 1}] on the [llength $nets] nets of the violations left"
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(BLOCK_DIR)/reports/eco_drc.rpt -bottom_routing_layer $min_layer \
+        -top_routing_layer $max_layer -droute_end_iter $route_iterations
+}
+
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
@@ -304,11 +385,18 @@ puts "eco: $drc_count router violations"
 save_round
 
 # Time the repaired top on the router's extraction
-time_on_router_extraction $::env(BLOCK_DIR)/reports/eco_router.spef {slow fast} $::env(SDC_FUNC)
+time_on_router_extraction $::env(BLOCK_DIR)/reports/eco_router.spef $eco_corners $::env(SDC_FUNC)
 report_stage eco
 report_hold eco
+set budget_misses [report_corners eco]
+set file [open $::env(BLOCK_DIR)/reports/eco_budget.rpt w]
+foreach end $budget_misses {
+    puts $file [format "%8.1f  %s <- %s" [get_property $end slack] [get_full_name [get_property $end endpoint]] \
+        [get_full_name [get_property $end startpoint]]]
+}
+close $file
 read_sdc $::env(SDC_SHIFT)
-read_stage_parasitics $::env(BLOCK_DIR)/reports/eco_router.spef {slow fast}
+read_stage_parasitics $::env(BLOCK_DIR)/reports/eco_router.spef $eco_corners
 report_hold eco_shift
 unset_case_analysis [get_ports scan_en]
 puts "eco: [sta::max_slew_violation_count] pins over the slew limit with scan_en free"

@@ -90,3 +90,4 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set eco_setup_margin 2
 set eco_hold_margin 3
 set eco_slew_margin 10
+set eco_area_per_period 30

@@ -19,6 +19,15 @@ BANK_LIB_TYPICAL ?= $(BANK_VIEW_DIR)/$(BANK)_tt.lib
 BANK_LIB_FAST ?= $(BANK_VIEW_DIR)/$(BANK)_ff.lib
 BANK_GDS ?= $(BANK_DIR)/final.gds
 
+# Budget view of the bank for the top's ECO round
+# BANK_LATENCY is the bank's mean clock latency at SS from its clock pin to its flops, 161 ps in all four
+# placements in the flat check of routing run 19 (mean flop latency less the tap at the clock pin).
+BANK_LATENCY := 161.0
+BANK_LIB_BUDGET ?= $(TOP_DIR)/budget/$(BANK)_ss_budget.lib
+$(BANK_LIB_BUDGET): $(BANK_LIB_SLOW) constraints/$(BANK)_func.sdc scripts/budget_view.py
+	@mkdir -p $(@D)
+	@python3 scripts/budget_view.py $(BANK_LIB_SLOW) $@ constraints/$(BANK)_func.sdc $(BANK_LATENCY)
+
 # Synthesize the top
 # The banks stay black boxes, so the top's netlist holds only its own cells and the bank instances.
 # High effort met the clock by the synthesis estimate, where medium effort missed it by 40 ps.
@@ -48,7 +57,7 @@ top_inputs.placed := $(TOP_DIR)/power.odb $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
 top_inputs.htree := $(TOP_DIR)/placed.odb tools/hooks/htree_layers.tcl
 top_inputs.cts := $(TOP_DIR)/htree.odb $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
 top_inputs.route := $(TOP_DIR)/cts.odb $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
-top_inputs.eco := $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
+top_inputs.eco := $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_BUDGET)
 top_script.floorplan := flow/$(TOP)/floorplan.tcl
 top_script.power := flow/$(TOP)/power.tcl
 top_script.placed := flow/$(TOP)/place.tcl
@@ -61,7 +70,8 @@ top_layout_env = BLOCK_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS) $(BANK_LEF)' \
 	LIBS_SLOW='$(LIBS_SLOW)' LIBS_TYPICAL='$(LIBS_TYPICAL)' LIBS_FAST='$(LIBS_FAST)' \
 	MACRO_LIBS='$(TOP_MACRO_LIBS)' BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_TYPICAL=$(BANK_LIB_TYPICAL) \
-	BANK_LIB_FAST=$(BANK_LIB_FAST) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
+	BANK_LIB_FAST=$(BANK_LIB_FAST) LIBS_BUDGET='$(LIBS_SLOW)' BANK_LIB_BUDGET=$(BANK_LIB_BUDGET) \
+	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
 
 .PRECIOUS: $(TOP_DIR)/%.sum $(TOP_DIR)/%.odb
 $(TOP_DIR)/%.sum: FORCE
@@ -84,7 +94,7 @@ $(TOP_DIR)/placed.sum: $(TOP_DIR)/power.odb
 $(TOP_DIR)/htree.sum: $(TOP_DIR)/placed.odb
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/htree.odb
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb
-$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(BANK_LIB_BUDGET)
 
 # Extract a routed stage of the top, as for the bank
 .PRECIOUS: $(TOP_DIR)/%.spef
