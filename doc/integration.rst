@@ -318,6 +318,16 @@ minimum delay is 0, which the specification's Timing budgets derives for all
 four placements from flat timing of the routed top. They concern you only if
 you time the partitions apart from the top.
 
+The top's layout flow times the partitions by their real views, which leave
+the top whatever of the cycle a partition does not use. Its ECO round
+therefore adds a third corner: the slow libraries with a budget view of the
+bank (``scripts/budget_view.py``), in which every port arc takes the
+partition's whole share. Setup repair then closes the top's side of each
+port to its budget, and hold buffers at the ends of paths that miss their
+budget are taken off before it, so that hold repair puts delay back only on
+the short paths that need it. Every other cell stays in place, and only the
+touched nets are routed again.
+
 Views
 -----
 

@@ -804,10 +804,14 @@ bank outputs carry 10 fF.
      - Input delay
      - Output delay
      - Reason
-   * - ``in_*``, ``rq_*``, ``done_*``
+   * - ``in_*``, ``rq_*``
      - 600 ps
      -
      - Top bank-edge register and a wire across the channel
+   * - ``done_*``
+     - 600 ps
+     -
+     - Release lanes from the delivery ports at both ends of the vertical arm
    * - ``sq_*``
      - 800 ps
      -
@@ -833,13 +837,121 @@ With 30 ps of setup uncertainty, an input with 600 ps leaves about 370 ps
 inside the bank and an output with 650 ps leaves about 320 ps. The ``sq_*``
 inputs leave about 170 ps, so their input registers must stand at the pins.
 
-The budgets hold in all four placements for three reasons. They are the
-same on every pin. The pins sit on the two edges that face the cross in the
-partition's frame, and R0, MY, MX and R180 map those edges onto the edges
-that face the cross, so every copy faces its top registers across a channel
-of the same width. The four orientations are mirror images that keep each
-layer's routing direction, so every copy has the same parasitics, and one
-timing of the partition serves all four.
+One timing of the partition serves all four placements. The pins sit on the
+two edges that face the cross in the partition's frame, and R0, MY, MX and
+R180 map those edges onto the edges that face the cross. The four
+orientations are mirror images that keep each layer's routing direction, so
+every copy has the same parasitics.
+
+Maximum budgets from the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each maximum budget is set by the longest top segment of its port class over
+the four placements, against what the partition needs on its own side. The
+longest segments are not at the channel. Every bank feeds all four delivery
+ports and answers all four snoop channels, so each copy has a delivery port
+at the far end of the vertical arm and a snoop channel at the far end of the
+horizontal arm. The segments are therefore the same length in every
+placement to within a few microns, and one budget holds for all four.
+
+The lengths below are Manhattan distances on the floorplan as built, from
+the partition's pins to the centre of the top registers that end or start the
+path (routing run 19). The top's side is counted as follows:
+
+* wire at 0.8 ps/um, the buffered wire delay at SS on that layout (stages of
+  ``BUFx5`` to ``BUFx16f`` over 50 to 59 um took 0.77 to 0.85 ps/um);
+* the gates of the worst path of the class on that layout, with a
+  single-strength cell over 90 ps counted at 50 ps, the delay of its
+  two-strength version;
+* for an output, the capturing register's setup time (34 ps) and its clock,
+  9 ps ahead of the partition's mean clock M; for an input, the launching
+  register's clock-to-output delay (90 ps) and its clock, 34 ps after M;
+* 5% OCV on the data path, and 22 ps of OCV on the clock paths that the two
+  registers do not share (5% of about 220 ps at each end);
+* the setup uncertainty of 30 ps for an output, whose budget check measures
+  the top's side at the capturing register. For an input the partition's own
+  timing applies it.
+
+.. list-table:: Top side of the longest segment of each class at SS (routing run 19)
+   :header-rows: 1
+   :widths: 16 26 10 9 9 11 9 10
+
+   * - Ports
+     - Top end of the path
+     - Length
+     - Wire
+     - Gates
+     - Other
+     - Top side
+     - Budget
+   * - ``out_*``
+     - compare, accept and output registers of the far delivery port
+     - 206 um
+     - 165 ps
+     - 262 ps
+     - 116 ps
+     - 543 ps
+     - 650 ps
+   * - ``sr_*``
+     - response registers of the far snoop channel
+     - 192 um
+     - 154 ps
+     - 248 ps
+     - 115 ps
+     - 517 ps
+     - 650 ps
+   * - ``ev_*``
+     - event counters at the west end of the horizontal arm
+     - 188 um
+     - 150 ps
+     - 46 ps
+     - 105 ps
+     - 301 ps
+     - 650 ps
+   * - ``in_*``, ``rq_*``
+     - bank-edge stage registers
+     - 31 um
+     - 25 ps
+     - 40 ps
+     - 152 ps
+     - 217 ps
+     - 600 ps
+   * - ``done_*``
+     - release lanes of the far delivery port
+     - 201 um
+     - 161 ps
+     - 136 ps
+     - 165 ps
+     - 462 ps
+     - 600 ps
+   * - ``sq_*``
+     - snoop request registers through arbitration and compare
+     - 208 um
+     - 166 ps
+     - 452 ps
+     - 181 ps
+     - 799 ps
+     - 800 ps
+
+On the partition's side, an output budget B leaves 1000 - 30 - B ps from M
+to the pin, and an input budget leaves the same from the pin to the
+capturing register's setup. The flat check of routing run 19 measures what
+each class takes there: outputs reach their pins 146 to 159 ps after M
+(``out_*``), 151 to 184 ps (``sr_*``) and 164 to 221 ps (``ev_*``), against
+320 ps, and the inputs' worst paths take about 200 ps (``in_*``, ``rq_*``,
+``done_*``) against 370 ps and 143 ps (``sq_*``) against 170 ps.
+
+Every class therefore fits at its budget on both sides, and the budgets stay
+as they are. ``sq_*`` is at its limit on both sides. The top's compare and
+arbitration logic drives those pins with no register between, and the bank
+registers them at the pins, so no share can move from one side to the other.
+The other classes leave the top 100 ps or more, which is what its layout
+must keep. Flat timing of the release 1.1 layout missed 39 ``out_*`` budgets
+by up to 139 ps, because the top's flow timed the partitions by their real
+views and spent the rest on single-strength select gates, ``BUFx2`` chains
+and hold buffers at the delivery registers' D pins. The top's ECO round
+therefore times its side of every port against the budget view of the bank
+and closes it there (see the integration guide, Port budgets).
 
 Hold budgets
 ~~~~~~~~~~~~
