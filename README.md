@@ -34,15 +34,17 @@ along the partitions' edges.
 
 ## Status
 
-The block is signed off. Release 1.1's clean-checkout `make signoff` at
-commit ef2e290 gave SIGNOFF PASS at both levels: `lfc_bank` with 27 checks
+The block is not signed off yet, because no single `make signoff` run has
+passed the sign-off command and every one of the project's own checks. What
+stands is the sign-off command's verdict: release 1.1's clean-checkout
+`make signoff` at commit ef2e290 gave SIGNOFF PASS at both levels: `lfc_bank` with 27 checks
 (lfc_bank_signoff_14) and `lfc_top` with 28, its timing audit included
 (lfc_top_signoff_12). `signoff run --release` on copies of the same build
 passed at both levels (28 and 29 checks, lfc_bank_release_2 and
 lfc_top_release_2).
 
-One of the project's own checks is not met, and release 1.1 is made with it
-open in `signoff/pending`. The flat budget check misses 39 of the
+One of the project's own checks failed in that run, and release 1.1 is made
+with it open in `signoff/pending`. The flat budget check misses 39 of the
 partitions' port budgets at SS in each mode (of 5,624 in the functional mode
 and 5,752 in shift), every one a maximum output delay of `out_*` (worst
 `u_bank3/out_port[1]`, 788.7 ps against 650 ps). The top's layout is timed
