@@ -173,3 +173,5 @@ lfc_bank_drc_2,lfc_bank,drc,not run,not run,not run,0,0,not recorded,d0b4155,mak
 lfc_top_drc_4,lfc_top,drc,not run,not run,not run,0,264,not recorded,b079b6e,make drc-whole on lfc_top_eco_25's layout: the flow's deck on all 169 flattened 20 um tiles with black boxes drawn as their LEF pins (84 tiles run again after the first run's 1408 M4.W.3 markers at the bare via landings on the descriptor macros); 431780 markers in 16 rules; FAIL on 264 markers (208 M4.S.2 and 56 M4.W.5) all of which coincide with markers of the register file's LEF pins drawn alone; none from the top's own wiring; runs/lfc_top_drc_4.rst
 ci_13,ci,ci,not run,not run,not run,not run,not run,not recorded,d0b4155,.ci/run in a fresh clone with HOME unset: 12 steps pass in 1143 s
 ci_14,ci,ci,not run,not run,not run,not run,not run,not recorded,399c648,.ci/run in a fresh clone with HOME unset: 12 steps pass in 833 s
+lfc_top_eco_26,lfc_top,eco,not timed,not timed,not timed,0,0,not recorded,63881c8,"trial of the budget ECO round on routing run 19 by hand at four threads: budget view's worst setup -177.7 ps on 524 endpoints before, -1.7 ps after sizing 190 cells; 359 hold buffers taken off shared ends; 1302 nets rerouted with 2 shorts left, cleared by routing their 4 nets again (164 s); not timed after that reroute; runs/lfc_top_eco_26.rst"
+lfc_top_flat_9,lfc_top,eco,5.7,0.0,6.3,0,2,not recorded,63881c8,"make flat-timing on lfc_top_eco_26's layout before the reroute of its 2 shorts, on the flow's extraction: setup +5.7 ps at SS and hold +6.3 ps at FF; 0 of 5624 budgets missed in func and 0 of 5752 in shift at SS and FF; least out_* margin 27.1 ps; skew 79.2 ps; runs/lfc_top_eco_26.rst"
