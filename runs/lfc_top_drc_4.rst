@@ -210,9 +210,11 @@ spacing and shorts to a black box's metal (its help on decks), and its
 draws found neither rule.
 
 So, read marker by marker, the top's whole die shows no marker of its own
-wiring beyond a stock block's. The script itself does not tell a black
-box's own pin markers apart, and its verdict on this layout stays FAIL as
-printed above.
+wiring beyond a stock block's. The script of this run does not tell a black
+box's own pin markers apart, and its verdict on this layout was FAIL as
+printed above. The check was then changed to judge the markers inside a
+black box one by one against its pins alone, and on these same tiles it
+passes (lfc_top_drc_5, ``runs/lfc_top_drc_5.rst``).
 
 What was not done
 -----------------

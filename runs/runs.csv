@@ -175,3 +175,4 @@ ci_13,ci,ci,not run,not run,not run,not run,not run,not recorded,d0b4155,.ci/run
 ci_14,ci,ci,not run,not run,not run,not run,not run,not recorded,399c648,.ci/run in a fresh clone with HOME unset: 12 steps pass in 833 s
 lfc_top_eco_26,lfc_top,eco,not timed,not timed,not timed,0,0,not recorded,63881c8,"trial of the budget ECO round on routing run 19 by hand at four threads: budget view's worst setup -177.7 ps on 524 endpoints before, -1.7 ps after sizing 190 cells; 359 hold buffers taken off shared ends; 1302 nets rerouted with 2 shorts left, cleared by routing their 4 nets again (164 s); not timed after that reroute; runs/lfc_top_eco_26.rst"
 lfc_top_flat_9,lfc_top,eco,5.7,0.0,6.3,0,2,not recorded,63881c8,"make flat-timing on lfc_top_eco_26's layout before the reroute of its 2 shorts, on the flow's extraction: setup +5.7 ps at SS and hold +6.3 ps at FF; 0 of 5624 budgets missed in func and 0 of 5752 in shift at SS and FF; least out_* margin 27.1 ps; skew 79.2 ps; runs/lfc_top_eco_26.rst"
+lfc_top_drc_5,lfc_top,drc,not run,not run,not run,0,0,not recorded,ba8f734,make drc-whole DRC_RESUME=1 on a copy of lfc_top_drc_4's 169 tile results (no tile run again) with each black box's LEF pins drawn alone and run through the deck per orientation: 431780 markers; 634 inside the two fakeregfile_128x64 (208 M4.S.2; 370 M4.S.3; 56 M4.W.5) each matched to a marker of the pins alone; none of the top's own; PASS in 47 s; over the 10 register file tiles an injected M4 wire 30 nm from a pin failed the check (2 M4.S.2) and the same tiles passed without it (1984 s each at two cores); runs/lfc_top_drc_5.rst
