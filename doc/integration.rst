@@ -432,11 +432,11 @@ where the layout changes to close them.
        (lfc_top_signoff_12, and lfc_top_drc_1 and lfc_top_drc_2 with two
        more seeds), as did three on earlier layouts. On a rebuild with the
        same flow, the project's run of the deck over all 169 tiles of the die
-       (``make drc-whole``, lfc_top_drc_4) found, beyond a stock block's
-       rules, only 264 markers inside the two descriptor macros, each the
-       same as a marker of the register file's LEF pins drawn alone; its
-       verdict stays FAIL, since it does not tell those apart itself. The
-       router's own rule check covers the whole die's wiring
+       (``make drc-whole``, also a step of ``make signoff``) passes
+       (lfc_top_drc_5). It matches each of the 634 markers inside the two
+       descriptor macros to a marker of the register file's LEF pins drawn
+       alone, and finds nothing of the top's own. The router's own rule
+       check covers the whole die's wiring
    * - ``top.placement_buffers``
      - Global placement's timing mode keeps about 12,500 buffers in the top;
        two settings that drop them were tried and rejected (lfc_top_place_20,

@@ -53,17 +53,19 @@ spends the difference on the wires and logic before the delivery ports.
 Flat timing of both levels itself meets setup and hold at SS and FF in both
 modes.
 
-A second own check, added after the release, is not met either. Sign-off's
-DRC checks a sample of the top's windows; `make drc-whole` runs the same deck
-over the whole die, and on a rebuild with release 1.1's flow it fails at the
-top on 264 markers inside the two descriptor macros (lfc_top_drc_4). Each is
-a marker of the register file's LEF pins alone, not of the top's wiring, but
-the check does not tell them apart, so it stays open with
-`drc.whole_layout`. Every other target in the table is met.
+A second own check was added after the release. Sign-off's DRC checks a
+sample of the top's windows; `make drc-whole`, now also a step of `make
+signoff`, runs the same deck over the whole die. On a rebuild with release
+1.1's flow it passes at the bank and at the top (lfc_bank_drc_2,
+lfc_top_drc_5), where it matches each of the 634 markers inside the two
+descriptor macros to a marker of the register file's LEF pins drawn alone.
+It has not yet run in a `make signoff` run, and `drc.whole_layout` stays
+open because sign-off's own deck checks only a sample. Every other target in
+the table is met.
 
 The figures below come from release 1.1's run at commit ef2e290, recorded
 in `runs/release_2.rst`, except where the DRC row names the whole-die runs
-lfc_bank_drc_2 and lfc_top_drc_4 (commits d0b4155 and b079b6e, on a rebuild
+lfc_bank_drc_2 and lfc_top_drc_5 (commits d0b4155 and ba8f734, on a rebuild
 of the same flow at commit d7de39f). The commits after ef2e290 add the
 records of these runs, the documents' figures, the pictures, the top's
 figures row in `runs/signoff.csv`, notes in `tools/README.rst` and the
@@ -112,7 +114,7 @@ on them.
 | Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_14 | met |
 | Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_12, target script | met |
 | Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
-| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130); over the whole die of a rebuild with the same flow, the project's own tiled run of the deck finds none at the bank and, at the top, only 264 markers that are the register file abstract's own pins | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2; lfc_bank_drc_2, lfc_top_drc_4 | met on the windows that sign-off checks; the whole top open |
+| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130); over the whole die of a rebuild with the same flow, the project's own tiled run of the deck finds none at either level, beside 634 markers of the register file abstract's own pins at the top | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2; lfc_bank_drc_2, lfc_top_drc_5 | met on the windows that sign-off checks and on the rebuild's whole die; sign-off's whole-die check open |
 | Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 307.8 ps at SS | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
 | Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_12 | met |
 | Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_12 | met |
@@ -160,11 +162,11 @@ Open, each in `signoff/pending` with its figure:
   release 1.1's layout, and a fourth on a rebuild with the same flow, found
   no marker beyond a stock block's. Standing in for the rest, `make
   drc-whole` runs the flow's deck over every 20 um tile of the die
-  (`runs/lfc_top_drc_4.rst`). On the rebuild it passes on the whole bank, and
-  fails at the top on 264 markers inside the two descriptor macros, each the
-  same as a marker of the macro's LEF pins drawn alone (24 nm signal pins 24
-  nm from the supply strips); none comes from the top's wiring, but the
-  check does not tell such markers apart itself, so its verdict stays FAIL.
+  (`runs/lfc_top_drc_4.rst`, `runs/lfc_top_drc_5.rst`) and judges each
+  marker inside a register file against the same macro's LEF pins drawn
+  alone. On the rebuild it passes on the whole bank and the whole top, where
+  634 markers are the register file abstract's own pins, and it fails on an
+  M4 wire injected beside a register file pin.
 - `top.placement_buffers`: global placement's timing mode keeps about 12,500
   buffers in the top. Two settings were tried and rejected, and a lower
   density, tried with the budget view, overflowed the global route.
@@ -210,7 +212,7 @@ at commit 399c648 (run ci_14).
 | `make flat-timing`, `make targets` | Flat timing across both levels, and the targets that sign-off does not judge |
 | `make ready-paths` | Routed timing of each cluster's `clC_dlv_ready` path at SS (review finding R1) |
 | `make signoff` | Every level from a clean checkout to GDS, each level's whole sign-off with its figures recorded, the hand-off views, then the project's own checks (`SIGNOFF_CORES` sets the sign-off's jobs, 4 by default) |
-| `make drc-whole` | The flow's DRC deck over the whole die of the top, tile by tile, judged against the stock flow's example block and a passing sign-off draw (`DRC_GDS`, `DRC_JOBS` and `DRC_SIGNOFF_MARKERS` choose the layout, the cores and the draw; about 2.3 hours on nine cores for the top) |
+| `make drc-whole` | The flow's DRC deck over the whole die of the top, tile by tile, with each marker inside a register file matched to its LEF pins drawn alone and the rest judged against the stock flow's example block and a passing sign-off draw (`DRC_GDS`, `DRC_JOBS`, `DRC_FIRST_CORE` and `DRC_SIGNOFF_MARKERS` choose the layout, the cores and the draw; about 2.3 hours on nine cores for the top). `make signoff` runs it beside the top's sign-off on 6 cores |
 | `make macro-pin-trial` | The descriptor macro routed alone, a diagnostic of its pin access that the flow does not use |
 
 `scripts/budget_view.py` writes the budget view of the bank used by the
