@@ -176,3 +176,7 @@ ci_14,ci,ci,not run,not run,not run,not run,not run,not recorded,399c648,.ci/run
 lfc_top_eco_26,lfc_top,eco,not timed,not timed,not timed,0,0,not recorded,63881c8,"trial of the budget ECO round on routing run 19 by hand at four threads: budget view's worst setup -177.7 ps on 524 endpoints before, -1.7 ps after sizing 190 cells; 359 hold buffers taken off shared ends; 1302 nets rerouted with 2 shorts left, cleared by routing their 4 nets again (164 s); not timed after that reroute; runs/lfc_top_eco_26.rst"
 lfc_top_flat_9,lfc_top,eco,5.7,0.0,6.3,0,2,not recorded,63881c8,"make flat-timing on lfc_top_eco_26's layout before the reroute of its 2 shorts, on the flow's extraction: setup +5.7 ps at SS and hold +6.3 ps at FF; 0 of 5624 budgets missed in func and 0 of 5752 in shift at SS and FF; least out_* margin 27.1 ps; skew 79.2 ps; runs/lfc_top_eco_26.rst"
 lfc_top_drc_5,lfc_top,drc,not run,not run,not run,0,0,not recorded,ba8f734,make drc-whole DRC_RESUME=1 on a copy of lfc_top_drc_4's 169 tile results (no tile run again) with each black box's LEF pins drawn alone and run through the deck per orientation: 431780 markers; 634 inside the two fakeregfile_128x64 (208 M4.S.2; 370 M4.S.3; 56 M4.W.5) each matched to a marker of the pins alone; none of the top's own; PASS in 47 s; over the 10 register file tiles an injected M4 wire 30 nm from a pin failed the check (2 M4.S.2) and the same tiles passed without it (1984 s each at two cores); runs/lfc_top_drc_5.rst
+lfc_top_route_20,lfc_top,route,14.9,0.0,10.3,0,0,48291,ee0c56c,"route stage again from routing run 19's clock tree stage at four threads, side by side with run 21, with the detailed router bound by its iteration count (64) and no wall-clock limit: its passes on nets at their slew or load limit ran to the end; 0 router violations; +14.9 ps setup and +10.3 ps hold on the router's extraction, the figures of run 18; first detailed routing 1487 s, route stage 2628 s; runs/lfc_top_route_20.rst"
+lfc_top_route_21,lfc_top,route,14.9,0.0,10.3,0,0,48291,ee0c56c,"repeat of routing run 20 on another copy of the same build at the same time: route.def, route.v and the route database identical to run 20's byte for byte, the extraction apart from its date line, the log line for line apart from progress and run time lines; first detailed routing 1483 s, route stage 2630 s; the ECO round of commit 7228d2f on both routes was identical as well (0 router violations after three routing attempts, 2425 s); runs/lfc_top_route_20.rst"
+lfc_bank_route_6,lfc_bank,route,7.0,0.0,-0.8,0,0,4829,ee0c56c,"bank route stage again from routing run 19's build at four threads without the router's wall-clock limit: route.def, route.v, database, abstract and the router's SPEF identical to that build's, whose first detailed routing used 35.5 s of its 3000 s limit; first detailed routing 31.5 s, stage 60 s; runs/lfc_top_route_20.rst"
+lfc_bank_route_7,lfc_bank,route,7.0,0.0,-0.8,0,0,4829,ee0c56c,"repeat of lfc_bank_route_6 on another copy at the same time: identical to it byte for byte; first detailed routing 31.9 s, stage 59 s; runs/lfc_top_route_20.rst"
