@@ -133,3 +133,49 @@ What failed or went unchecked
   therefore aims a little beyond the budget.
 * ``done_*`` kept only 3.8 ps on ``u_bank2/done_valid[1]``, which the round
   leaves as it is, since it aims at a 2 ps setup margin on the budget view.
+
+The round as committed, on routing run 20
+-----------------------------------------
+
+The committed round (commit 7228d2f's flow) ran on routing runs 20 and 21,
+the top's route without the router's wall-clock limit, twice side by side
+at four threads (lfc_top_eco_27, ``runs/lfc_top_route_20.rst``). Both
+copies gave the same database, netlist and abstract byte for byte::
+
+    eco: eco_start budget setup WNS -132.7 ps (518 endpoints)
+    eco: 354 hold buffers taken off the ends of 518 budget misses
+    [INFO RSZ-0051] Resized 171 instances: 102 up, 0 up match, 0 down, 69 VT
+    eco: 1169 nets rerouted
+    eco: route attempt 2 on the 17 nets of the violations left
+    eco: route attempt 3 on the 29 nets of the violations left
+    eco: 0 router violations
+    eco: eco slow setup WNS 3.1 ps
+    eco: eco budget setup WNS -31.4 ps
+    eco: eco fast hold WNS 10.1 ps
+    eco: eco 73 endpoints miss setup on the budget view
+    eco: 8 pins over the slew limit with scan_en free
+
+The first ECO route left 12 violations after 1,136 s, the second attempt
+26, and the third began at 1,568 and closed at 0. The round took about
+2,425 s, 2,295 s of it routing. On the routed wires the budget view reads
+73 ends over their budget, by up to 31.4 ps, 56 of them at delivery output
+registers. The flat check on the same layout (lfc_top_flat_10, the flow's
+extraction of its DEF and the bank of routing run 19's build) passed in all
+four sessions with no budget missed::
+
+    func SS   setup +20.0 ps     hold +36.2 ps   0 of 5,624 budgets missed, PASS
+    func FF   setup +199.7 ps    hold +4.0 ps    0 missed, PASS
+    shift SS  setup +5,451.3 ps  hold +36.2 ps   0 of 5,752 missed, PASS
+    shift FF  setup +5,662.4 ps  hold +4.0 ps    0 missed, PASS
+
+The least margins at SS are 2.0 ps on ``u_bank2``'s ``done_*`` inputs,
+20.9 ps on ``out_*`` and 39.3 ps on ``sq_*``. The budget view is therefore
+about 33 ps stricter than the flat check on these paths, as on run 19.
+
+A threshold swap on the routed round was tried on a copy (lfc_top_eco_28,
+not in the flow): ``repair_timing -setup -sequence vt_swap
+-match_cell_footprint -skip_cell_moves`` on the three corners, timed on the
+round's own extraction, swapped 95 cells with no cell moved and took the
+budget view from -31.4 ps on 73 ends to -3.1 ps on one, with setup at SS
+(+3.1 ps) and hold at FF (+10.1 ps) unchanged. Since the flat check passes
+without it, the flow was left as it is.
