@@ -142,7 +142,8 @@ the top's route without the router's wall-clock limit, twice side by side
 at four threads (lfc_top_eco_27, ``runs/lfc_top_route_20.rst``). Both
 copies gave the same database, netlist and abstract byte for byte::
 
-    eco: eco_start budget setup WNS -132.7 ps (518 endpoints)
+    eco: eco_start budget setup WNS -172.6 ps
+    eco: eco_start 518 endpoints miss setup on the budget view
     eco: 354 hold buffers taken off the ends of 518 budget misses
     [INFO RSZ-0051] Resized 171 instances: 102 up, 0 up match, 0 down, 69 VT
     eco: 1169 nets rerouted
