@@ -386,6 +386,48 @@ save_round
 
 # Time the repaired top on the router's extraction
 time_on_router_extraction $::env(BLOCK_DIR)/reports/eco_router.spef $eco_corners $::env(SDC_FUNC)
+
+# Swap thresholds on the routed top where the new wires broke a limit or a budget
+# A cell of another threshold has the same footprint and pins, so no cell moves and no wire is routed again.
+# In release 1.2's first run the routed round left rebuffer11665/A at 324.6 ps in sign-off, over the 320 ps
+# limit, behind a BUFx3 whose net the round had routed again, and 73 ends over their budget on the budget
+# view. The drivers of pins over the slew limit, with scan_en held and with it free, go to the fastest
+# threshold, and the setup repair then swaps thresholds alone on the paths that still miss.
+proc swap_slew_drivers {block} {
+    set swapped 0
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+            replace_cell $inst ${stem}SL
+            incr swapped
+        }
+    }
+    return $swapped
+}
+set slew_swaps [swap_slew_drivers $block]
+unset_case_analysis [get_ports scan_en]
+incr slew_swaps [swap_slew_drivers $block]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $slew_swaps drivers of pins over the slew limit swapped to the fastest threshold"
+set budget_misses [report_corners eco_routed]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+if {[llength $budget_misses]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint -skip_cell_moves
+}
+set budget_swaps 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { incr budget_swaps }
+}
+puts "eco: $budget_swaps cells swapped to a faster threshold on paths over their budget"
+if {$slew_swaps + $budget_swaps} { save_round }
 report_stage eco
 report_hold eco
 set budget_misses [report_corners eco]
