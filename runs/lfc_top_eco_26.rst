@@ -180,3 +180,49 @@ round's own extraction, swapped 95 cells with no cell moved and took the
 budget view from -31.4 ps on 73 ends to -3.1 ps on one, with setup at SS
 (+3.1 ps) and hold at FF (+10.1 ps) unchanged. Since the flat check passes
 without it, the flow was left as it is.
+
+Slew after the routed round, and threshold swaps (lfc_top_eco_30)
+-----------------------------------------------------------------
+
+The first clean-checkout run of this flow (commit 2fc5484, lfc_top_signoff_13
+in ``runs/release_3.rst``) rebuilt the same layout byte for byte, and
+sign-off's electrical check failed on one pin in both modes::
+
+    FAIL  electrical   11 of 13 items passed, 1960 s
+            fail slew/func/SS: 1 pins over; worst rebuffer11665/A 0.3246 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst rebuffer11665/A 0.3246 ns (at most 0.32)
+
+The pin is a load of ``net11663``, which a ``BUFx3_ASAP7_75t_R`` at (84, 144)
+um drives to two buffers at (101, 99) and (100, 171) um over 44.7 fF of
+wire. The round's own checks timed slew on placement estimates before the
+route and, after it, only with ``scan_en`` free (8 pins over, the seven
+scan enable pins known since release 1.1 and this one), so the round did
+not stop on it. On the router's extraction the pin read 339.8 ps.
+
+Swapping the driver to ``BUFx3_ASAP7_75t_SL`` keeps its footprint and pins,
+so the wires stay. On a copy of the round's database, a script that runs
+the block committed as the round's last step (commit 11af432) swapped the
+drivers of pins over the slew limit with ``scan_en`` held and free (2
+cells) and then thresholds alone on paths over their budget (95 cells)::
+
+    eco: 2 drivers of pins over the slew limit swapped to the fastest threshold
+    eco: eco_routed budget setup WNS -31.4 ps
+    eco: 95 cells swapped to a faster threshold on paths over their budget
+    test: slew at rebuffer11665/A 278.404480
+    eco: test_after slow setup WNS 3.1 ps
+    eco: test_after budget setup WNS -3.1 ps
+    eco: test_after fast hold WNS 10.1 ps
+    eco: test_after 1 endpoints miss setup on the budget view
+    test: 0 pins over the slew limit with scan_en free
+
+The release run's ``build/`` was copied, the swapped database's DEF and
+netlist put in as the top's final ones and streamed to GDS again, and
+sign-off ran on the copy with ``--only electrical,slack`` (lfc_top_signoff_14)::
+
+    PASS  electrical   13 of 13 items passed, 1592 s
+    PASS  slack        36 of 36 items passed, 1595 s
+    figures: period_ns=1 setup_slack_ns=0.018399 hold_slack_ns=0.004061
+
+With ``--only routing,lvs`` on the same copy (lfc_top_signoff_15) the
+routing check passed 6 of 6 with 0 router violations and LVS 7 of 7, so the
+swaps left the wiring whole. The other checks were not run on the copy.

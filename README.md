@@ -34,10 +34,25 @@ along the partitions' edges.
 
 ## Status
 
-The block is not signed off yet, because no single `make signoff` run has
-passed the sign-off command and every one of the project's own checks. What
-stands is the sign-off command's verdict: release 1.1's clean-checkout
-`make signoff` at commit ef2e290 gave SIGNOFF PASS at both levels: `lfc_bank` with 27 checks
+The block is not signed off. The last run with SIGNOFF PASS at both levels
+is release 1.1 (commit ef2e290, below). The first clean-checkout `make
+signoff` of the flow meant for release 1.2 (commit 2fc5484,
+`runs/release_3.rst`) closed the two own checks that release 1.1 missed:
+flat timing met every partition budget in all four placements and both
+modes at SS and FF (lfc_top_flat_11, where release 1.1 missed 39), and the
+whole-die DRC passed on that run's own top GDS (lfc_top_drc_6). The bank
+passed sign-off (lfc_bank_signoff_15, and `--release` in lfc_bank_release_3).
+The top did not: its `--release` run on the same layout passed 28 checks
+and failed `electrical` on one pin left at 324.6 ps against 320 ps by the
+new budget ECO round (lfc_top_release_3), and the run's own top sign-off was
+killed for want of memory by runs started beside it. The fix, threshold
+swaps after the ECO route (commit 11af432), passed sign-off's electrical,
+slack, routing and LVS checks on a copy of that layout (lfc_top_signoff_14
+and lfc_top_signoff_15); a clean-checkout run at that commit is still to
+come. The figures in the table below are still release 1.1's.
+
+Release 1.1's clean-checkout `make signoff` at commit ef2e290 gave SIGNOFF
+PASS at both levels: `lfc_bank` with 27 checks
 (lfc_bank_signoff_14) and `lfc_top` with 28, its timing audit included
 (lfc_top_signoff_12). `signoff run --release` on copies of the same build
 passed at both levels (28 and 29 checks, lfc_bank_release_2 and
@@ -83,11 +98,11 @@ to GDS at four threads, ran each level's whole sign-off with `--record`,
 built the hand-off views and ran the project's own checks. Every figure in
 the table below comes from it unless its row names another run.
 
-The router does not repeat exactly: with the same inputs and thread count,
-release 1.1's detailed route of the top differs from release 1.0's, because
-some of its passes end on a wall-clock budget (`tools/README.rst`). A
-rebuild of the release commit can therefore give a slightly different
-routed top, and it is that run's sign-off that counts.
+Release 1.1's route could not be rebuilt exactly, because some of the
+router's passes ended on a wall-clock budget. Since commit ee0c56c they end
+on an iteration count, and the route and ECO round of the top now repeat
+byte for byte, also between four and eight threads (routing runs 20 to 22,
+`runs/lfc_top_route_20.rst`, `runs/release_3.rst`).
 
 ## Targets
 
@@ -215,8 +230,9 @@ at commit 399c648 (run ci_14).
 | `make drc-whole` | The flow's DRC deck over the whole die of the top, tile by tile, with each marker inside a register file matched to its LEF pins drawn alone and the rest judged against the stock flow's example block and a passing sign-off draw (`DRC_GDS`, `DRC_JOBS`, `DRC_FIRST_CORE` and `DRC_SIGNOFF_MARKERS` choose the layout, the cores and the draw; about 2.3 hours on nine cores for the top). `make signoff` runs it beside the top's sign-off on 6 cores |
 | `make macro-pin-trial` | The descriptor macro routed alone, a diagnostic of its pin access that the flow does not use |
 
-`scripts/budget_view.py` writes the budget view of the bank used by the
-trial in `runs/lfc_top_budgets_2.rst`; the flow does not use it.
+`scripts/budget_view.py` writes the budget view of the bank, which the
+top's ECO round times as a third corner so that it closes the top's side of
+every partition port to its budget (`runs/lfc_top_eco_26.rst`).
 
 ## Documents
 
@@ -225,5 +241,5 @@ trial in `runs/lfc_top_budgets_2.rst`; the flow does not use it.
 - `doc/integration.rst`: the integrator's guide
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `model/README.rst`: the protocol models and their results
-- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0 and `runs/release_2.rst` for release 1.1
+- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0, `runs/release_2.rst` for release 1.1 and `runs/release_3.rst` for release 1.2
 - `tools/README.rst`: the tools, their versions and the step each one runs
