@@ -30,9 +30,9 @@ will be entered in the run table when it has.
        directly, as a stated exception to the port register rule. About
        440 ps remain for the buffer tree to 332 flops.
      - ``+test=workload`` rate figures, ``+test=stalls`` with ready toggled
-       every cycle (both pass in the bench checks of release 1.2,
+       every cycle (both pass in the bench checks of the first release 1.2 run,
        lfc_bank_signoff_15 and lfc_top_signoff_13). Routed timing at SS
-       (``make ready-paths``, run lfc_top_ready_3 on release 1.2's layout:
+       (``make ready-paths``, run lfc_top_ready_3 on that run's layout:
        routing run 22 with ECO round lfc_top_eco_29, sign-off's
        parasitics and the bank's views): the worst paths from
        ``cl0_dlv_ready`` to ``cl3_dlv_ready`` meet setup by 20.5, 32.3, 28.8
@@ -92,7 +92,7 @@ will be entered in the run table when it has.
      - Top placements 13 to 19 and their trial global routes. The 48 um
        vertical arm left over 220,000 detailed-routing violations where the
        arms cross (run lfc_top_route_3), so the arms were widened to 56 and
-       34 um (placement 19, no global-route overflow). Release 1.2's route
+       34 um (placement 19, no global-route overflow). The first release 1.2 run's route
        (routing run 22 with ECO round lfc_top_eco_29) has no router violation
        and is LVS clean (lfc_top_signoff_13)
    * - R7
@@ -106,7 +106,7 @@ will be entered in the run table when it has.
        floorplan check passed, trial global route with no edge over its
        real capacity. The compacted floorplan (run lfc_bank_place_5, 8 um
        pin channels and a 13 um exit) routed with no router violation, and
-       the bank passes sign-off (lfc_bank_signoff_15, release 1.2)
+       the bank passes sign-off (lfc_bank_signoff_15, the first release 1.2 run)
    * - R8
      - A flop behind a clock gate sees no edge during reset, so a table
        entry can stay STAGED and answer RETRY forever.
@@ -159,7 +159,7 @@ will be entered in the run table when it has.
        ports of both levels in each mode.
      - Scan shift through the bank's eight chains and the top's 48 (its own
        sixteen and the partitions' 32) (``make bank-scan-shift``, ``make top-scan-shift``) and both levels'
-       sign-off timing in both modes pass (release 1.2, runs/release_3.rst)
+       sign-off timing in both modes pass (the first release 1.2 run, runs/release_3.rst)
    * - R14
      - With ``STAGE_ENTRIES`` set only in the bank, a build at 32 entries
        hands out entries that the bank does not have.
@@ -222,6 +222,6 @@ write timing, the insertion delay (about 430 to 510 ps), the OCV between
 partition port registers and top flops, the tap symmetry in all four
 orientations, the die arithmetic and the pin counts. These figures are
 estimates made by hand, and the macro figures rest on the typical-only SRAM
-model. Both levels' routed timing at release 1.2 meets at SS, TT and FF
+model. Both levels' routed timing at the first release 1.2 run meets at SS, TT and FF
 (lfc_bank_signoff_15, lfc_top_signoff_13); those paths were not compared one
 by one with the estimates above.
