@@ -11,10 +11,10 @@ placed four times under a top (`lfc_top`) that holds the crossbars, the
 descriptor queues (two 128x64 register files), the snoop router, the register
 port and the H-tree.
 
-![Routed lfc_top of release 1.1](doc/images/lfc_top.png)
+![Routed lfc_top of the first release 1.2 run](doc/images/lfc_top.png)
 
-The routed top of release 1.1 (routing run 18 with ECO round
-lfc_top_eco_24, commit ef2e290), drawn by `flow/draw.tcl` (`make
+The routed top of the first release 1.2 run (routing run 22 with ECO round
+lfc_top_eco_29, commit 2fc5484, not signed off: one pin over the slew limit), drawn by `flow/draw.tcl` (`make
 top-picture`) from that run's database. The supply nets with the grid's straps, the fill and the taps
 are left out, and of the wiring only M6 (grey) and M7 (pink) are drawn,
 faintly. Registers and clock gates are yellow, buffers and inverters cyan and
@@ -25,7 +25,7 @@ arm north and south of the centre. The cluster ports are on the north and
 south edges, the snoop channels on the east and the register port, scan,
 clock and reset on the west.
 
-![Where the arms cross, release 1.1](doc/images/lfc_top_cross.png)
+![Where the arms cross, first release 1.2 run](doc/images/lfc_top_cross.png)
 
 The central 70 x 70 um of the same layout, where the two arms cross. The
 ingress arbiter, the free lists and the snoop router fill the square fence at
@@ -49,7 +49,8 @@ killed for want of memory by runs started beside it. The fix, threshold
 swaps after the ECO route (commit 11af432), passed sign-off's electrical,
 slack, routing and LVS checks on a copy of that layout (lfc_top_signoff_14
 and lfc_top_signoff_15); a clean-checkout run at that commit is still to
-come. The figures in the table below are still release 1.1's.
+come. The table below gives release 1.1's figures, except the rows for the partition
+budgets, slew and DRC, which give the first release 1.2 run's as well.
 
 Release 1.1's clean-checkout `make signoff` at commit ef2e290 gave SIGNOFF
 PASS at both levels: `lfc_bank` with 27 checks
@@ -117,7 +118,7 @@ on them.
 | Top timing with the bank's views, both modes | >= 0 | setup +20.6 ps at SS, hold +4.2 ps at FF and +35.9 ps at SS | lfc_top_signoff_12 | met |
 | Flat timing across both levels, both modes, SS and FF | >= 0 | setup +20.6 ps at SS in the functional mode, +5,454.4 ps at SS in shift, +198.4 ps at FF; hold +35.9 ps at SS and +4.2 ps at FF | lfc_top_flat_8 | met |
 | Hold on partition-to-top paths, both modes | >= 0 | +36.5 ps | lfc_top_flat_8 | met |
-| Partition budgets in all four placements | every port | 39 of 5,624 missed at SS (39 of 5,752 in shift), all maximum output delays of `out_*` (worst 788.7 ps against 650 ps); none at FF; every minimum budget holds | lfc_top_flat_8 | open |
+| Partition budgets in all four placements | every port | release 1.1: 39 of 5,624 missed at SS, worst `out_*` 788.7 ps against 650 ps. First release 1.2 run: 0 of 5,624 (func) and 0 of 5,752 (shift) missed at SS and FF, least margin 2.0 ps | lfc_top_flat_8 (ef2e290); lfc_top_flat_11 (2fc5484) | met in the first release 1.2 run, which is not signed off |
 | H-tree tap arrivals, SS and FF | within 15 ps | 5.7 ps and 5.2 ps | H-tree report of `make handoff` | met |
 | Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.6 ps | H-tree report, lfc_top_flat_8 | met |
 | Skew across both levels | <= 100 ps | 79.0 ps at SS, 62.0 ps at FF | H-tree report, lfc_top_flat_8 | met |
@@ -129,8 +130,8 @@ on them.
 | Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_14 | met |
 | Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_12, target script | met |
 | Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
-| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130); over the whole die of a rebuild with the same flow, the project's own tiled run of the deck finds none at either level, beside 634 markers of the register file abstract's own pins at the top | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2; lfc_bank_drc_2, lfc_top_drc_5 | met on the windows that sign-off checks and on the rebuild's whole die; sign-off's whole-die check open |
-| Slew, capacitance, fanout | Liberty's | no pin over at either level; worst top slew 307.8 ps at SS | lfc_bank_signoff_14, lfc_top_signoff_12 | met |
+| DRC | no class beyond a stock block's | none at either level, on the windows that sign-off draws (130 of the top's 650, and two more draws of 130); over the whole die of a rebuild with the same flow, the project's own tiled run of the deck finds none at either level, beside 634 markers of the register file abstract's own pins at the top | lfc_bank_signoff_14, lfc_top_signoff_12, lfc_top_drc_1, lfc_top_drc_2; lfc_bank_drc_2, lfc_top_drc_5; on the first release 1.2 run's own top GDS, 169 tiles, none of the design's own: lfc_top_drc_6 (2fc5484) | met on the windows that sign-off checks and on the rebuild's whole die; sign-off's whole-die check open |
+| Slew, capacitance, fanout | Liberty's | release 1.1: no pin over, worst top slew 307.8 ps at SS. First release 1.2 run: one top pin at 324.6 ps against 320 ps; with commit 11af432's threshold swaps on a copy, none over | lfc_top_signoff_12 (ef2e290); lfc_top_release_3 (2fc5484); lfc_top_signoff_14 (11af432, copy) | met in release 1.1; open for release 1.2 |
 | Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_12 | met |
 | Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_12 | met |
 | Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_12 | met |
@@ -160,18 +161,17 @@ the partitions' minimum (hold) budgets, derived for all four placements;
 flat setup and hold at SS and FF in both modes; the hand-off views with the
 H-tree's tap and insertion report, built by `make handoff`; the routed
 timing of review finding R1; CI, green in a fresh clone with an empty HOME
-(run ci_14, see below).
+(run ci_15, see below).
 
 Open, each in `signoff/pending` with its figure:
 
-- `flat.budgets`: 39 maximum output budgets of `out_*` missed at SS by up
-  to 138.7 ps. Three trials are recorded in `runs/lfc_top_budgets_2.rst`:
-  an 800 ps budget, which the partition can carry, held every `out_*` port
-  but lost three others and the skew target; closing the top on a budget
-  view of the partition met at placement but did not route; and the same
-  at a lower placement density overflowed the global route at the crossing
-  north of the centre. Registering the egress beats would cost a cycle that
-  the 16-cycle forward latency bound does not leave.
+- `top.slew_after_eco`: in the first release 1.2 run (commit 2fc5484) the
+  top's sign-off failed `electrical` on one pin, `rebuffer11665/A` at
+  324.6 ps against 320 ps, left by the budget ECO round's reroute
+  (lfc_top_release_3). Commit 11af432 swaps such drivers to the fastest
+  threshold after the ECO route; on a copy of that layout electrical, slack,
+  routing and LVS passed (lfc_top_signoff_14, lfc_top_signoff_15). A
+  clean-checkout `make signoff` at that commit has not run.
 - `drc.whole_layout` (a `tool:` row): sign-off's deck checks 130 of the top's
   650 windows a run and has no setting for the whole die. Three draws on
   release 1.1's layout, and a fourth on a rebuild with the same flow, found
@@ -190,11 +190,14 @@ Open, each in `signoff/pending` with its figure:
   two change nothing that the pins show and one needs 2^21 events
   (`runs/bench_mutants_1.rst`). No better test has been found.
 
-Weaknesses outside `signoff/pending`: the ECO round's own slew check with
-`scan_en` left free, which is stricter than either mode, puts seven scan
-enable pins of push port 1 up to 0.29 ps over the 320 ps limit on the
-router's extraction (sign-off read 307.8 ps at worst on them); and the
-router does not repeat a route exactly (see Release 1.1).
+Weaknesses outside `signoff/pending`: in release 1.1 the ECO round's own
+slew check with `scan_en` left free put seven scan enable pins up to
+0.29 ps over the limit (commit 11af432 clears them on a copy, unconfirmed by
+a full run); the budget view reads about 33 ps stricter than the flat check,
+and after the ECO route 73 ends stay over it by up to 31.4 ps while the flat
+check passes; the ECO route now takes about 2,300 s with no time bound; and
+the first release 1.2 run's own top sign-off was killed for want of memory
+by runs started beside it.
 
 ## RTL freeze
 
@@ -213,8 +216,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 833 s
-at commit 399c648 (run ci_14).
+what it needs first. A run in a fresh clone with an empty HOME took 971 s
+at commit acd8478 (run ci_15), whose flow is that of commit 2fc5484.
 
 | Command | What it does |
 |---|---|
