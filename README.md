@@ -153,7 +153,10 @@ states more than the requirements' 1.2 and 1.5 mW.
 Closed: the specification, interface, integration and review documents; the
 two protocol models; the RTL of both levels at full size; the self-checking
 testbench; both levels' layouts from RTL to GDS in one clean-checkout run,
-each with SIGNOFF PASS, and both levels' release runs; the top's floorplan,
+each with SIGNOFF PASS, and both levels' release runs (release 1.1,
+ef2e290); every partition budget in all four placements and the whole-die
+DRC on the run's own GDS, met in the first release 1.2 run (2fc5484), whose
+top failed one slew pin; the top's floorplan,
 power grid, scan, H-tree and clock trees with every clock target; its
 routing with no router violation, LVS clean, timing met at SS, TT and FF in
 both modes, slew within the limit, and static drop within its 2.0% share;
