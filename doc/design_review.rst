@@ -30,10 +30,11 @@ will be entered in the run table when it has.
        directly, as a stated exception to the port register rule. About
        440 ps remain for the buffer tree to 332 flops.
      - ``+test=workload`` rate figures, ``+test=stalls`` with ready toggled
-       every cycle (both pass in the bench checks of the first release 1.2 run,
-       lfc_bank_signoff_15 and lfc_top_signoff_13). Routed timing at SS
-       (``make ready-paths``, run lfc_top_ready_3 on that run's layout:
-       routing run 22 with ECO round lfc_top_eco_29, sign-off's
+       every cycle (both pass in the bench checks of release 1.2's run,
+       lfc_bank_signoff_16 and lfc_top_signoff_16). Routed timing at SS
+       (``make ready-paths``, run lfc_top_ready_3 on the layout of the first
+       release 1.2 run at commit 2fc5484, before the threshold swaps, not
+       run again on release 1.2's: routing run 22 with ECO round lfc_top_eco_29, sign-off's
        parasitics and the bank's views): the worst paths from
        ``cl0_dlv_ready`` to ``cl3_dlv_ready`` meet setup by 20.5, 32.3, 28.8
        and 29.8 ps, through 8 to 11 cells to a delivery output register
@@ -51,7 +52,7 @@ will be entered in the run table when it has.
        at its accept pointer and restarts there, the bank serves STAGED and
        DELIVERING entries, and each line is released once.
      - ``+test=stalls`` with stalls at each beat, repeated one-cycle stalls
-       and long stalls, checked once and in order (passes, lfc_bank_signoff_15)
+       and long stalls, checked once and in order (passes, lfc_bank_signoff_16)
    * - R3
      - If a channel can queue a second snoop, four channels snooping one
        bank in two cycles leave the last snoop answered after 10 cycles, and
@@ -60,7 +61,7 @@ will be entered in the run table when it has.
      - One unsent snoop per channel with ready low while it is held, and the
        same snoop pipeline depth in every bank.
      - ``+test=snoop_hot``, asserting 7 cycles and per-channel order
-       (passes, worst 7 cycles, lfc_bank_signoff_15)
+       (passes, worst 7 cycles, lfc_bank_signoff_16)
    * - R4
      - Snoops accepted just before a reset are never answered, so every
        later response on that channel belongs to an older snoop. A push or
@@ -70,7 +71,7 @@ will be entered in the run table when it has.
        interface document. A stray beat 1 is dropped and counted.
      - ``+test=reset`` at each pipeline step, with a push, a snoop and a
        register access in the first cycle after reset (passes,
-       lfc_bank_signoff_15). It found that a push port with a full buffer
+       lfc_bank_signoff_16). It found that a push port with a full buffer
        refused the waiting beat 1 in quiesce, fixed in commit 9a3915b
    * - R5
      - Four producers that push to one bank or one consumer in the same
@@ -81,7 +82,7 @@ will be entered in the run table when it has.
        cycle, descriptor straight into a free head register), so four lines
        take at most 16.
      - ``+test=collide`` on one bank and on one consumer channel (passes,
-       worst 16 cycles, lfc_bank_signoff_15)
+       worst 16 cycles, lfc_bank_signoff_16)
    * - R6
      - The centre of the cross has too few tracks for the buses that cross
        it, and the crossbars would need 177% of its area.
@@ -92,9 +93,9 @@ will be entered in the run table when it has.
      - Top placements 13 to 19 and their trial global routes. The 48 um
        vertical arm left over 220,000 detailed-routing violations where the
        arms cross (run lfc_top_route_3), so the arms were widened to 56 and
-       34 um (placement 19, no global-route overflow). The first release 1.2 run's route
-       (routing run 22 with ECO round lfc_top_eco_29) has no router violation
-       and is LVS clean (lfc_top_signoff_13)
+       34 um (placement 19, no global-route overflow). Release 1.2's run's route
+       (routing run 23 with ECO round lfc_top_eco_31) has no router violation
+       and is LVS clean (lfc_top_signoff_16)
    * - R7
      - Nine 64x64 macros with all pins on one 28 um side need 105 to 114 um
        of channel and macro in one row, with no room for hold buffers.
@@ -106,7 +107,7 @@ will be entered in the run table when it has.
        floorplan check passed, trial global route with no edge over its
        real capacity. The compacted floorplan (run lfc_bank_place_5, 8 um
        pin channels and a 13 um exit) routed with no router violation, and
-       the bank passes sign-off (lfc_bank_signoff_15, the first release 1.2 run)
+       the bank passes sign-off (lfc_bank_signoff_16, release 1.2's run)
    * - R8
      - A flop behind a clock gate sees no edge during reset, so a table
        entry can stay STAGED and answer RETRY forever.
@@ -121,7 +122,7 @@ will be entered in the run table when it has.
      - moderate
      - The push beat carries an injection field that the bank applies after
        encoding.
-     - ``+test=ecc`` through the register port (passes, lfc_bank_signoff_15)
+     - ``+test=ecc`` through the register port (passes, lfc_bank_signoff_16)
    * - R10
      - The release reaches the bank after the last beat, so a consumer's
        miss can be answered INFLIGHT after its fill, and a consumer that
@@ -140,7 +141,7 @@ will be entered in the run table when it has.
      - Run lfc_bank_place_1: 11 to 13 fingers per net on every macro, so
        every M4 strip has at least 12 cuts. With the M5 straps at 2.7 um
        the bank's static drop is 0.41% against its 0.5% share
-       (lfc_bank_signoff_15)
+       (lfc_bank_signoff_16)
    * - R12
      - The top's port buffers and stages alone hold about 7,000 flops, so
        the top is 20,000 to 26,000 cells, not 15,000, and eight chains would
@@ -159,7 +160,7 @@ will be entered in the run table when it has.
        ports of both levels in each mode.
      - Scan shift through the bank's eight chains and the top's 48 (its own
        sixteen and the partitions' 32) (``make bank-scan-shift``, ``make top-scan-shift``) and both levels'
-       sign-off timing in both modes pass (the first release 1.2 run, runs/release_3.rst)
+       sign-off timing in both modes pass (release 1.2's run, runs/release_4.rst)
    * - R14
      - With ``STAGE_ENTRIES`` set only in the bank, a build at 32 entries
        hands out entries that the bank does not have.
@@ -222,6 +223,6 @@ write timing, the insertion delay (about 430 to 510 ps), the OCV between
 partition port registers and top flops, the tap symmetry in all four
 orientations, the die arithmetic and the pin counts. These figures are
 estimates made by hand, and the macro figures rest on the typical-only SRAM
-model. Both levels' routed timing at the first release 1.2 run meets at SS, TT and FF
-(lfc_bank_signoff_15, lfc_top_signoff_13); those paths were not compared one
+model. Both levels' routed timing at release 1.2's run meets at SS, TT and FF
+(lfc_bank_signoff_16, lfc_top_signoff_16); those paths were not compared one
 by one with the estimates above.

@@ -9,12 +9,17 @@ supply and clock, reset and test it, and which views you receive. What the
 ports do cycle by cycle is given in the interface document, and the
 structure, floorplan and clock tree behind them in the specification.
 
-Release 1.1 (commit ef2e290) is signed off: from a clean checkout of that
-commit, ``make signoff`` rebuilt both levels to GDS and both passed their
-whole sign-off (SIGNOFF PASS, lfc_bank_signoff_14 and lfc_top_signoff_12),
-and the views below were built from those databases. One of the project's
-own flat-timing checks stays open, and is listed with every other open item
-under `Open items`_: 39 partition output budgets at SS.
+Release 1.2 (commit f9bb8b0) is signed off: from a clean checkout of that
+commit, ``make signoff`` rebuilt both levels to GDS, both passed their whole
+sign-off (SIGNOFF PASS, lfc_bank_signoff_16 and lfc_top_signoff_16), and
+every check of the project's own passed in the same run, the partition
+budgets in all four placements and the whole-die DRC included. The items
+still open are listed under `Open items`_. The clock, scan and hand-off
+figures below were written by release 1.1's run at commit ef2e290 and are
+named as such; release 1.2's run gave the same clock figures in its flat
+timing (insertion 408.9 ps and skew 79.0 ps at SS, lfc_top_flat_12), and its
+route is release 1.1's flow's with the router's passes ended by count and
+the top's budget ECO round added.
 
 Placing the block
 -----------------
@@ -410,7 +415,7 @@ Open items
 ----------
 
 Each item below is open in ``signoff/pending`` with the figure of the run
-named. None of them is a sign-off check, and the views above will change
+named. None of them fails a sign-off check, and the views above will change
 where the layout changes to close them.
 
 .. list-table:: Open items
@@ -419,24 +424,15 @@ where the layout changes to close them.
 
    * - Item in ``signoff/pending``
      - Figure
-   * - ``flat.budgets``
-     - 39 of 5,624 partition port budgets missed at SS in each mode, all
-       maximum output delays of ``out_*`` (worst ``u_bank3/out_port[1]``,
-       788.7 ps against 650 ps). None is missed at FF, and every minimum
-       budget holds (lfc_top_flat_8). The block's own paths meet, flat and
-       with the partitions' views, so the miss matters only if you time a
-       partition apart from the top with these budgets
    * - ``drc.whole_layout``
-     - Sign-off's deck checks 130 of the block's 650 windows of 10 um a run.
-       Three draws on this layout found no marker beyond a stock block's
-       (lfc_top_signoff_12, and lfc_top_drc_1 and lfc_top_drc_2 with two
-       more seeds), as did three on earlier layouts. On a rebuild with the
-       same flow, the project's run of the deck over all 169 tiles of the die
-       (``make drc-whole``, also a step of ``make signoff``) passes
-       (lfc_top_drc_5). It matches each of the 634 markers inside the two
-       descriptor macros to a marker of the register file's LEF pins drawn
-       alone, and finds nothing of the top's own. The router's own rule
-       check covers the whole die's wiring
+     - Sign-off's deck checks 130 of the block's 650 windows of 10 um a run,
+       and has no setting for the whole die. On release 1.2's own top GDS
+       the project's run of the deck over all 169 tiles of the die (``make
+       drc-whole``, a step of ``make signoff``) passes (lfc_top_drc_7). It
+       matches each of the 634 markers inside the two descriptor macros to a
+       marker of the register file's LEF pins drawn alone, and finds nothing
+       of the top's own. The router's own rule check covers the whole die's
+       wiring
    * - ``top.placement_buffers``
      - Global placement's timing mode keeps about 12,500 buffers in the top;
        two settings that drop them were tried and rejected (lfc_top_place_20,

@@ -19,16 +19,16 @@ lfc_top,bench_delivery_lines_per_cycle,2
 lfc_top,bench_forward_latency_cycles,10
 lfc_top,bench_push_lines_per_cycle,2
 lfc_top,bench_snoop_latency_cycles,4
-lfc_top,cell_area_um2,11519.4
+lfc_top,cell_area_um2,11499.2
 lfc_top,core_area_um2,61784.4
 lfc_top,die_area_um2,61784.4
 lfc_top,excepted_endpoints,4
 lfc_top,exceptions,6
-lfc_top,hold_slack_ns,0.004198
+lfc_top,hold_slack_ns,0.004061
 lfc_top,max_delays_ns,11
 lfc_top,period_ns,1
-lfc_top,power_mw,341.492
-lfc_top,setup_slack_ns,0.020555
+lfc_top,power_mw,341.54
+lfc_top,setup_slack_ns,0.018399
 lfc_top,synth_cells,38605
 lfc_top,timed_endpoints,55140
-lfc_top,wire_length_um,1.69638e+06
+lfc_top,wire_length_um,1.69757e+06
