@@ -195,8 +195,8 @@ open tools named there (OpenROAD, Verilator, KLayout, rumur). The build writes
 to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
-what it needs first. A run in a fresh clone with an empty HOME took 971 s
-at commit acd8478 (run ci_15), whose flow is that of commit 2fc5484.
+what it needs first. A run in a fresh clone with an empty HOME passed its 12 steps in
+605 s at commit 23b805e (run ci_16), whose flow is that of release 1.2.
 
 | Command | What it does |
 |---|---|
