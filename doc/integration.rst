@@ -11,7 +11,8 @@ structure, floorplan and clock tree behind them in the specification.
 
 Release 1.2 (commit f9bb8b0) is signed off: from a clean checkout of that
 commit, ``make signoff`` rebuilt both levels to GDS, both passed their whole
-sign-off (SIGNOFF PASS, lfc_bank_signoff_16 and lfc_top_signoff_16), and
+sign-off (SIGNOFF PASS, lfc_bank_signoff_16 and lfc_top_signoff_16, and
+with the release bars lfc_bank_release_4 and lfc_top_release_4), and
 every check of the project's own passed in the same run, the partition
 budgets in all four placements and the whole-die DRC included. The items
 still open are listed under `Open items`_. The clock, scan and hand-off

@@ -55,6 +55,12 @@ top_drc_whole           pass    4,666     ``make drc-whole`` on the run's top GD
 So the run passed: SIGNOFF PASS at both levels, and every own check of the
 project, the flat partition budgets and the whole-die DRC included.
 
+``signoff run --release`` on the top ran after the run had ended, on the
+run's own build with an output folder of its own (lfc_top_release_4, twelve
+jobs, 4,302 s)::
+
+    SIGNOFF PASS lfc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 lfc_bank: lfc_bank_signoff_16 and lfc_bank_release_4
 ----------------------------------------------------
 
@@ -154,11 +160,6 @@ marker of the same macro's LEF pins drawn alone in the same orientation.
 What was not run or is open
 ---------------------------
 
-* ``signoff run --release`` on the top was started on the run's own build
-  (lfc_top_release_4, twelve jobs) only after the run had ended, and had not
-  ended when this record was written; release_3's ``--release`` run of the
-  top (lfc_top_release_3) failed only ``electrical``, which this run's
-  sign-off passes.
 * ``make ready-paths``, ``make model`` and ``make bench-entries32`` were not
   run again: the RTL is that of commit 2fc5484, where they passed
   (``runs/release_3.rst``), and the ready paths' figures there are those of

@@ -43,9 +43,8 @@ met setup, hold and every partition budget in all four placements, both
 modes, at SS and FF (lfc_top_flat_12), the 18 targets of `make targets`
 passed, and the whole-die DRC passed on the run's own top GDS
 (lfc_top_drc_7). `signoff run --release` passed at the bank on a copy of the
-same build (lfc_bank_release_4); at the top it was started only after the
-run and had not ended when these figures were written, so the top's release
-bars are not yet shown by a run of this layout.
+same build (lfc_bank_release_4, 28 checks) and, after the run, on the
+top's own build of it (lfc_top_release_4, 29 checks).
 
 Open, each in `signoff/pending` with its figures: sign-off's own DRC checks
 a sample of 130 of the top's 650 windows, and the project's whole-die run
@@ -143,8 +142,8 @@ both modes, slew within the limit (295.4 ps at worst against 320 ps), and
 static drop within its 2.0% share; flat setup and hold at SS and FF in both
 modes; the hand-off views with the H-tree's tap and insertion report, built
 by `make handoff`; the routed timing of review finding R1 (on the layout of
-commit 2fc5484, before the threshold swaps); the bank's `--release` run
-(lfc_bank_release_4); CI, green in a fresh clone with an empty HOME (see
+commit 2fc5484, before the threshold swaps); both levels' `--release` runs
+(lfc_bank_release_4, lfc_top_release_4); CI, green in a fresh clone with an empty HOME (see
 below).
 
 Open, each in `signoff/pending` with its figure:
@@ -165,11 +164,6 @@ Open, each in `signoff/pending` with its figure:
   top's draw survive the bench. On scratch copies, no stored word reaches one,
   two change nothing that the pins show and one needs 2^21 events
   (`runs/bench_mutants_1.rst`). No better test has been found.
-
-Not yet run for release 1.2: the top's `--release` run on its layout
-(lfc_top_release_4 was started after the run and had not ended when these
-figures were written; release_3's, on the layout before the threshold
-swaps, failed only the slew pin that release 1.2 closes).
 
 Weaknesses outside `signoff/pending`: the ECO round's budget view reads
 stricter than the flat check, and after the threshold swaps one end stays
