@@ -23,7 +23,11 @@ an earlier build. The run began at 14:10 UTC on 2026-12-22 and nothing else
 ran on the machine until the top's build had ended. Sign-off ran with six
 jobs, and the whole-die DRC on nine cores of its own (cores 6 to 14), so
 that the run ended within the 15 cores. The top's stages ran at the flow's
-eight threads. ``signoff run --release`` on the bank ran on a copy of the
+eight threads. Two earlier starts of the same command in the same folder,
+at the default four sign-off cores and then at eight, were stopped within
+six minutes, during the top's build, to change the core counts so that the
+run would end within the session; nothing of them was kept (the clone was
+made again). ``signoff run --release`` on the bank ran on a copy of the
 build beside the run's top sign-off, at three jobs.
 
 Steps

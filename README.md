@@ -217,5 +217,5 @@ every partition port to its budget (`runs/lfc_top_eco_26.rst`).
 - `doc/integration.rst`: the integrator's guide
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `model/README.rst`: the protocol models and their results
-- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0, `runs/release_2.rst` for release 1.1 and `runs/release_3.rst` for release 1.2
+- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0, `runs/release_2.rst` for release 1.1 and `runs/release_3.rst` for the first, failed run of release 1.2's flow and `runs/release_4.rst` for release 1.2
 - `tools/README.rst`: the tools, their versions and the step each one runs
