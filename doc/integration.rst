@@ -216,7 +216,8 @@ take it. A reset always covers the whole block, since it has one clock
 domain.
 
 The block first quiesces its ports for eight cycles, then resets its logic,
-and works again ten cycles after the synchronizer takes ``rst_n`` high.
+and works again ten cycles after the synchronizer takes ``rst_n`` high, and
+no earlier than cycle 13.
 Counting cycle 0 as the one that ends with the edge at which the first
 synchronizer flop takes ``rst_n`` low, and cycle ``k`` as the one that ends
 with the edge at which it takes it high, the ports behave as follows. The
@@ -241,7 +242,10 @@ interface document gives the rules in full.
      - Every port takes a transfer again
 
 Lines in flight are lost. An L2 that holds beat 0 of a cut-off line must
-discard it when the next beat 0 arrives on its channel.
+discard it when the next beat 0 arrives on its channel. Reset the controller
+only together with the cores and the coherence hub, because the lines in
+flight are the only copies of their data and the misses that they would
+fill stay open.
 
 Scan
 ----
@@ -272,7 +276,7 @@ shifted into it.
 
 Shift with ``scan_en`` = 1 at up to 100 MHz, so a load of the longest chain
 takes 7.49 us. The clock gates are transparent while ``scan_en`` is 1.
-Capture with ``scan_en`` = 0. ``scan_en`` is not registered at the pin. It is
+Capture with ``scan_en`` = 0. After a scan load, reset the block before functional use. ``scan_en`` is not registered at the pin. It is
 buffered to every scan enable and clock-gate test pin, and the constraints
 set it to a constant in each mode. The macros are not on a chain.
 

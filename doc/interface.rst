@@ -278,13 +278,15 @@ push beat 1 to the transfer of delivery beat 1 is the following.
    * - No other line meets this one at its bank or its delivery channel
      - 10
      - 16
-   * - Up to four lines meet at one bank or one delivery channel (for
+   * - Up to four lines meet: the controller holds no other line from the
+       first one's push beat 1 until the last one's delivery beat 1 (for
        example, four producers push to one bank in the same cycle)
      - at most 16
      - 16
 
-Beat 0 of a delivered line is shown one cycle before beat 1 when the L2 is
-ready. When the L2 stalls, no latency bound applies.
+The first row holds whenever the line's own ``clC_dlv_ready`` is held
+high, whatever the other channels do. Beat 0 of a delivered line is shown
+one cycle before beat 1 when the L2 is ready. When the L2 stalls, no latency bound applies.
 
 Delivery order
 ~~~~~~~~~~~~~~
@@ -313,7 +315,7 @@ that is already on its way from a bank. The channel drops that beat and
 later asks the bank again, from the first beat that the L2 has not taken.
 At the pins you see only a gap of several cycles with ``clC_dlv_valid`` low
 after ``clC_dlv_ready`` returns. No beat is repeated, skipped or reordered,
-and REPLAYS counts each replay.
+and REPLAYS counts each replay. How many replays a stall causes is free.
 
 Snoops
 ------
@@ -354,13 +356,16 @@ Snoop timing and order
 The response to a snoop taken in cycle ``h`` is shown in cycle ``h+4`` when
 no other snoop waits for the same bank, and no later than cycle ``h+7``.
 The bank is ``snpC_addr[7:6]``. Each bank answers one snoop per cycle, and
-snoops from the four channels to one bank are served in round-robin order.
+snoops from the four channels to one bank are served in round-robin order,
+starting with the first waiting channel after the one served last.
 
 Each channel holds at most one snoop that has not yet been sent to its
-bank. ``snpC_ready`` is low from the cycle after a transfer until the cycle
-after the snoop is sent, which is two cycles before its response. It is
-also never high in two consecutive cycles, even on an idle channel, because
-a registered ready cannot see a snoop taken in its own cycle. A channel
+bank. ``snpC_ready`` is low from the cycle after a transfer up to the cycle
+in which the snoop is sent, and high again in the cycle after, two cycles
+before its response. It is also never high in two consecutive cycles, even
+on an idle channel, because a registered ready cannot see a snoop taken in
+its own cycle. On an idle channel ``snpC_ready`` is high in every other
+cycle. A channel
 therefore takes at most one snoop every two cycles. Because every bank
 answers after the same number of cycles, the responses on one channel come
 back in the order of the snoops, and you can match them by count.
@@ -437,7 +442,7 @@ A write to INJECT requested in cycle ``n`` takes effect at the end of cycle
 before the write, and the first line granted after it takes the new one.
 When a line is granted in cycle ``n+1`` while the old setting is armed, that
 line takes the old setting and the written one stays armed, because the
-write takes precedence over the return of the mode to 0. A line is granted
+write takes precedence over the return of the mode field to 0. A line is granted
 at the earliest in the cycle after its push beat 1 is taken, so a line whose
 beat 1 is taken in cycle ``n+1`` or later never takes the old setting.
 
@@ -446,10 +451,12 @@ Registers
 
 A register access is one ``reg_req`` pulse with ``reg_write``,
 ``reg_addr`` and, for a write, ``reg_wdata``. You must wait for
-``reg_ack`` before the next request. For a request in cycle ``n``,
+``reg_ack`` before the next request. The next request can be made in the
+cycle of ``reg_ack``. For a request in cycle ``n``,
 ``reg_ack`` is a one-cycle pulse in cycle ``n+2``, with ``reg_rdata`` valid
 in the same cycle (0 for a write). A write takes effect at the end of cycle
-``n+1``. A read of an address that is not in the table returns 0, and a
+``n+1``. A read requested in cycle ``n`` returns the register's value at the
+end of cycle ``n``. A read of an address that is not in the table returns 0, and a
 write to it is acknowledged and ignored. A write to a read-only register is
 acknowledged and has no effect. Bits that the table does not name read as 0
 and are ignored on a write. A request whose acknowledge would
@@ -529,9 +536,10 @@ give it again afterwards.
 
 The counters are 32 bits wide and wrap. A write of any value clears a
 counter, and an event that meets the clearing write is counted after the
-clear, so no event is lost. A count reaches its register a few cycles after
-its event is seen at the pins, so read the counters once the traffic has
-stopped. Every register, INJECT included, is 0 after reset. STATUS bit 0 is
+clear, so no event is lost. A count reaches its register at most two cycles
+after its event is seen at the pins, so read the counters once the traffic has
+stopped. Every register except ID and CONFIG, INJECT included, is 0 after
+reset. STATUS bit 0 is
 never seen set, because no request is acknowledged while it is.
 
 The ECC counters count beats as they leave the bank, so a beat that a
@@ -546,13 +554,14 @@ are granted in one cycle, the line to the lowest-numbered bank takes it.
 The selected bit of
 the selected codeword of the selected beat (one bit, or that bit and bit
 ``(bit+1) mod 72`` for mode 2) is flipped after encoding, as the line is
-written into its staging entry, and the mode then returns to 0. A
+written into its staging entry, and the mode field then returns to 0, and
+the word, bit and beat fields keep their values. A
 single-bit injection gives an unchanged delivery and one count in
 ECC_CORRECTED. A double-bit injection gives a delivery with those two bits
 flipped and one count in ECC_UNCORRECTABLE. The codeword's bit order is
 given in the specification's ECC section. Mode 3 flips nothing, but the
-next line granted takes it as it takes modes 1 and 2, and the mode then
-returns to 0. To know which line takes the error, write INJECT while no
+next line granted takes it as it takes modes 1 and 2, and the mode field
+then returns to 0. To know which line takes the error, write INJECT while no
 push is waiting and then push one line.
 
 Reset
@@ -562,8 +571,11 @@ Reset
 cycle 0 ends with the first rising edge at which the first synchronizer
 flop takes ``rst_n`` low, and cycle ``k`` ends with the first edge at which
 it takes ``rst_n`` high again. Any low pulse that the synchronizer takes
-runs the whole sequence below. To be sure that it is taken, hold ``rst_n``
-low for at least two cycles. Lines in flight are lost.
+from a running state runs the whole sequence below. To be sure that it is
+taken, hold ``rst_n`` low for at least two cycles. Lines in flight are lost.
+Reset the controller only together with the cores and the coherence hub,
+because the lines in flight are the only copies of their data and the
+misses that they would fill stay open.
 
 .. list-table:: Reset sequence
    :header-rows: 1
@@ -589,6 +601,11 @@ low for at least two cycles. Lines in flight are lost.
 
 Both levels leave reset in the same cycle. When ``rst_n`` is held low for
 at least three cycles, the first cycle after reset is cycle ``k+10``.
+After power-up, the first cycle after reset is between ``k+10`` and
+``max(k+10, 13)``. Call the first cycle after reset F. A low pulse taken
+before cycle F-2 extends the reset: the ports stay in quiesce or reset,
+and the first cycle after reset is between ``k+10`` and ``max(k+10, 13)``
+of that pulse. A pulse taken later runs the whole sequence after cycle F.
 
 The reset is applied in cycle 11 whether or not the L2s have taken the
 lines that were shown. A delivery channel can therefore stop after beat 0,
@@ -602,4 +619,4 @@ that follows clears the counter.
 Every snoop taken before cycle 3 is answered by cycle 9, with RETRY if its
 response falls in cycles 3 to 10. After the reset the responses on a
 channel therefore belong to snoops taken after it. A snoop taken in the
-first cycle after reset is answered MISS, because no line is in flight.
+first cycle after reset sees no line from before the reset.

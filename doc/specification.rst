@@ -505,8 +505,8 @@ offered until its end. After eight cycles the internal reset is applied
 whether or not those lines were taken. It is registered at the top's bank
 edge and again at each bank's pins, and the top's own reset is delayed by
 the same two cycles, so both levels enter and leave reset in the same
-cycle. A low pulse of any length that the synchronizer takes runs the whole
-sequence, and the logic leaves reset eight cycles after the synchronized
+cycle. A low pulse of any length that the synchronizer takes from a running
+state runs the whole sequence, and the logic leaves reset eight cycles after the synchronized
 ``rst_n`` is high again, but never before the reset has lasted two
 cycles. Because there is one clock domain, a
 reset always covers the whole controller. No port takes a transfer while the
