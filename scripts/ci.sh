@@ -94,7 +94,7 @@ bank_function() {
 
 # Synthesize the top and judge its constraints early
 # The top's placement reads the routed bank's abstract, which CI does not build, so CI judges the
-# top's synthesized netlist. The top's chains are shifted by make signoff, on the routed top.
+# top's synthesized netlist. The top's chains are shifted by make signoff, on the top's final database.
 top_early() {
     signoff run -j "$CORES" signoff/lfc_top.toml --early "$BUILD/lfc_top/synth.v" --out "$BUILD/signoff/ci_top_early"
 }
@@ -103,7 +103,8 @@ step tools "" check_tools
 step top_function tools signoff run -j "$CORES" signoff/lfc_top.toml --only "$TOP_CHECKS" --out "$BUILD/signoff/ci_top_function"
 step bank_function tools bank_function
 step xcheck tools make xcheck
-step bank_flow tools make bank-place
+# The bank is laid out to its ECO round, so that the chains of its final database are shifted.
+step bank_flow tools make bank-place bank-eco
 step bank_placed_check bank_flow make bank-placed-check
 step bank_floorplan bank_flow make bank-check
 step bank_equivalence bank_flow make bank-equivalence

@@ -25,7 +25,7 @@ TOP_BUILD="top-route top-gds"
 
 usage() {
     echo "usage: scripts/signoff.sh [--clean] [--steps NAME,NAME...]"
-    echo "steps: tools bank_build top_build top_handoff handoff bank_signoff top_signoff top_drc_whole flat_timing targets bank_scan_shift top_scan_shift xcheck"
+    echo "steps: tools bank_build top_build top_handoff handoff bank_signoff top_signoff top_drc_whole flat_timing targets bank_scan_shift top_scan_shift scan_probe xcheck"
 }
 
 clean=0
@@ -215,6 +215,7 @@ start top_drc_whole top_build top_drc_whole
 step top_handoff top_build $MAKE_COMMAND top-handoff
 step bank_scan_shift bank_build $MAKE_COMMAND bank-scan-shift
 step top_scan_shift top_build $MAKE_COMMAND top-scan-shift
+step scan_probe top_scan_shift $MAKE_COMMAND scan-probe
 step xcheck tools $MAKE_COMMAND xcheck
 finish top_signoff
 step handoff "bank_signoff top_handoff" $MAKE_COMMAND handoff

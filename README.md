@@ -194,12 +194,14 @@ what it needs first. A run in a fresh clone with an empty HOME passed its 12 ste
 
 | Command | What it does |
 |---|---|
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks of the top and the bank's function checks, the four-state reset check, the bank's flow through placement with its placement, floorplan, equivalence and scan checks, the top's synthesis, and early sign-off of both levels |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks of the top and the bank's function checks, the four-state reset check, the bank's flow through its ECO round, with the placement, floorplan and equivalence checks of its placed database and the scan shift of its final one, the top's synthesis, and early sign-off of both levels |
 | `make bench` | Every testbench run in the simulator |
 | `make bench-entries32` | Every testbench run at 32 staging entries |
 | `make model` | The two Murphi protocol models, outside CI |
 | `make bank-handoff`, `make top-handoff` | A level's layout to GDS with its hand-off views |
 | `make handoff` | Every view of both levels in `build/handoff/`, the H-tree tap and insertion report at SS and FF, and a manifest |
+| `make bank-scan-shift`, `make top-scan-shift` | Trace every scan chain of a level's final database (the top's with the bank's chain table in each partition) and shift a random pattern through each chain of the netlist written from it |
+| `make scan-probe` | Cut one scan link of each level's final database, and pass only if the trace and the shift both fail on that chain alone |
 | `make flat-timing`, `make targets` | Flat timing across both levels, and the targets that sign-off does not judge |
 | `make ready-paths` | Routed timing of each cluster's `clC_dlv_ready` path at SS (review finding R1) |
 | `make signoff` | Every level from a clean checkout to GDS, each level's whole sign-off with its figures recorded, the hand-off views, then the project's own checks (`SIGNOFF_CORES` sets the sign-off's jobs, 4 by default) |
