@@ -159,8 +159,10 @@ will be entered in the run table when it has.
      - ``scan_en`` is not registered. It is buffered and set constant at the
        ports of both levels in each mode.
      - Scan shift through the bank's eight chains and the top's 48 (its own
-       sixteen and the partitions' 32) (``make bank-scan-shift``, ``make top-scan-shift``) and both levels'
-       sign-off timing in both modes pass (release 1.2's run, runs/release_4.rst)
+       sixteen and the partitions' 32) on each level's final database
+       (``make bank-scan-shift``, ``make top-scan-shift``, with ``make
+       scan-probe`` failing both on a cut link) and both levels' sign-off
+       timing in both modes pass (release 1.3's run, runs/release_5.rst)
    * - R14
      - With ``STAGE_ENTRIES`` set only in the bank, a build at 32 entries
        hands out entries that the bank does not have.

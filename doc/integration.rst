@@ -9,18 +9,20 @@ supply and clock, reset and test it, and which views you receive. What the
 ports do cycle by cycle is given in the interface document, and the
 structure, floorplan and clock tree behind them in the specification.
 
-Release 1.2 (commit f9bb8b0) is signed off: from a clean checkout of that
+Release 1.3 (commit f8e6391) is signed off: from a clean checkout of that
 commit, ``make signoff`` rebuilt both levels to GDS, both passed their whole
-sign-off (SIGNOFF PASS, lfc_bank_signoff_16 and lfc_top_signoff_16, and
-with the release bars lfc_bank_release_4 and lfc_top_release_4), and
-every check of the project's own passed in the same run, the partition
-budgets in all four placements and the whole-die DRC included. The items
-still open are listed under `Open items`_. The clock, scan and hand-off
-figures below were written by release 1.1's run at commit ef2e290 and are
-named as such; release 1.2's run gave the same clock figures in its flat
-timing (insertion 408.9 ps and skew 79.0 ps at SS, lfc_top_flat_12), and its
-route is release 1.1's flow's with the router's passes ended by count and
-the top's budget ECO round added.
+sign-off (SIGNOFF PASS, lfc_bank_signoff_17 and lfc_top_signoff_17), and
+every check of the project's own passed in the same run, the scan shift of
+both levels' final databases, the partition budgets in all four placements
+and the whole-die DRC included (``runs/release_5.rst``). Its layout is
+release 1.2's (commit f9bb8b0), whose route it rebuilt byte for byte, and
+the release bars passed on release 1.2's build (lfc_bank_release_4 and
+lfc_top_release_4). The items still open are listed under `Open items`_.
+The clock and hand-off figures below were written by release 1.1's run at
+commit ef2e290 and are named as such; release 1.3's run gave the same clock
+figures in its flat timing (insertion 408.9 ps and skew 79.0 ps at SS,
+lfc_top_flat_13), and its route is release 1.1's flow's with the router's
+passes ended by count and the top's budget ECO round added.
 
 Placing the block
 -----------------
@@ -254,11 +256,14 @@ The block has 48 scan chains. Chains ``8b`` to ``8b+7`` run through
 partition ``u_bankb`` on ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]``,
 and chains 32 to 47 through the top's own flops. The chains are stitched by
 location in the layout, so they exist in the netlist only. The lengths below
-were traced on the final databases of both levels (release 1.1: routing
-run 18 with its ECO round, and the bank's ECO round) by
-``scripts/scan_chains.tcl``, which found 26,938 scan flops in all, and
-release 1.1's ``make top-scan-shift`` shifted all 48 chains. An inverting chain shifts out the complement of the data
-shifted into it.
+are those of the final databases of both levels, the bank after its ECO
+round and the top after its ECO round, traced by ``scripts/scan_chains.tcl``
+in release 1.3's ``make signoff`` (``runs/release_5.rst``), which found
+26,938 scan flops in all. The same run's ``make bank-scan-shift`` and ``make
+top-scan-shift`` shifted every chain of the netlists written from those
+databases, all 48 at the top with the bank's final netlist in each
+partition. An inverting chain shifts out the complement of the data shifted
+into it.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -276,9 +281,10 @@ shifted into it.
 
 Shift with ``scan_en`` = 1 at up to 100 MHz, so a load of the longest chain
 takes 7.49 us. The clock gates are transparent while ``scan_en`` is 1.
-Capture with ``scan_en`` = 0. After a scan load, reset the block before functional use. ``scan_en`` is not registered at the pin. It is
-buffered to every scan enable and clock-gate test pin, and the constraints
-set it to a constant in each mode. The macros are not on a chain.
+Capture with ``scan_en`` = 0. After a scan load, reset the block before
+functional use. ``scan_en`` is not registered at the pin. It is buffered
+to every scan enable and clock-gate test pin, and the constraints set it to
+a constant in each mode. The macros are not on a chain.
 
 Port budgets
 ------------
@@ -431,9 +437,9 @@ where the layout changes to close them.
      - Figure
    * - ``drc.whole_layout``
      - Sign-off's deck checks 130 of the block's 650 windows of 10 um a run,
-       and has no setting for the whole die. On release 1.2's own top GDS
+       and has no setting for the whole die. On release 1.3's own top GDS
        the project's run of the deck over all 169 tiles of the die (``make
-       drc-whole``, a step of ``make signoff``) passes (lfc_top_drc_7). It
+       drc-whole``, a step of ``make signoff``) passes (lfc_top_drc_8). It
        matches each of the 634 markers inside the two descriptor macros to a
        marker of the register file's LEF pins drawn alone, and finds nothing
        of the top's own. The router's own rule check covers the whole die's

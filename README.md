@@ -14,7 +14,8 @@ port and the H-tree.
 ![Routed lfc_top of release 1.2](doc/images/lfc_top.png)
 
 The routed top of release 1.2 (routing run 23 with ECO round
-lfc_top_eco_31, commit f9bb8b0, `runs/release_4.rst`), drawn by `flow/draw.tcl` (`make
+lfc_top_eco_31, commit f9bb8b0, `runs/release_4.rst`), whose route release
+1.3 rebuilt byte for byte (routing run 24), drawn by `flow/draw.tcl` (`make
 top-picture`) from that run's database. The supply nets with the grid's straps, the fill and the taps
 are left out, and of the wiring only M6 (grey) and M7 (pink) are drawn,
 faintly. Registers and clock gates are yellow, buffers and inverters cyan and
@@ -34,17 +35,20 @@ along the partitions' edges.
 
 ## Status
 
-Release 1.2 (commit f9bb8b0) is signed off. Its clean-checkout `make
-signoff` (`runs/release_4.rst`) rebuilt both levels from RTL to GDS, gave
+Release 1.3 (commit f8e6391) is signed off. Its clean-checkout `make
+signoff` (`runs/release_5.rst`) rebuilt both levels from RTL to GDS, gave
 SIGNOFF PASS at both levels (`lfc_bank` with 27 checks in
-lfc_bank_signoff_16, `lfc_top` with 28 in lfc_top_signoff_16), and passed
-every own check of the project in the same run: flat timing of both levels
-met setup, hold and every partition budget in all four placements, both
-modes, at SS and FF (lfc_top_flat_12), the 18 targets of `make targets`
-passed, and the whole-die DRC passed on the run's own top GDS
-(lfc_top_drc_7). `signoff run --release` passed at the bank on a copy of the
-same build (lfc_bank_release_4, 28 checks) and, after the run, on the
-top's own build of it (lfc_top_release_4, 29 checks).
+lfc_bank_signoff_17, `lfc_top` with 28 in lfc_top_signoff_17), and passed
+every own check of the project in the same run: the scan shift of every
+chain of both levels' final databases (the bank's 8, the top's 48 with the
+bank's final netlist in each partition) with the probe that cuts one link,
+flat timing of both levels with setup, hold and every partition budget met
+in all four placements, both modes, at SS and FF (lfc_top_flat_13), the 18
+targets of `make targets`, and the whole-die DRC on the run's own top GDS
+(lfc_top_drc_8). `signoff run --release` was not run on release 1.3's
+build; it passed on release 1.2's (lfc_bank_release_4, 28 checks;
+lfc_top_release_4, 29 checks), whose route release 1.3 rebuilt byte for
+byte.
 
 Open, each in `signoff/pending` with its figures: sign-off's own DRC checks
 a sample of 130 of the top's 650 windows, and the project's whole-die run
@@ -52,6 +56,17 @@ stands in for the rest (`drc.whole_layout`, a limit of the sign-off command
 itself); four mutants of the top's draw survive the bench
 (`bench.mutant_survivors`); the top keeps about 12,500 buffers from
 timing-driven placement (`top.placement_buffers`).
+
+## Release 1.3
+
+Release 1.3 is commit f8e6391. Against release 1.2 it changes the scan shift
+check alone: `make bank-scan-shift` and `make top-scan-shift` traced the
+placed databases, before the clock-tree, route and ECO stages edit the scan
+links, and now trace and shift each level's final database, and `make
+scan-probe`, a step of `make signoff`, shows that a cut link of either final
+database fails both the trace and the shift (`runs/release_5.rst`). The
+layout, RTL, constraints and limits are release 1.2's, and every sign-off
+figure of release 1.3's run equals release 1.2's.
 
 ## Release 1.2
 
@@ -87,40 +102,40 @@ byte for byte, also between four and eight threads (routing runs 20 to 22,
 
 ## Targets
 
-Runs of release 1.2's `make signoff` at commit f9bb8b0 (`runs/release_4.rst`):
-bank sign-off lfc_bank_signoff_16, routing run 23 with ECO round
-lfc_top_eco_31, top sign-off lfc_top_signoff_16, flat timing lfc_top_flat_12,
-the whole-die DRC lfc_top_drc_7 and the target script's run on them.
+Runs of release 1.3's `make signoff` at commit f8e6391 (`runs/release_5.rst`):
+bank sign-off lfc_bank_signoff_17, routing run 24 with ECO round
+lfc_top_eco_32, top sign-off lfc_top_signoff_17, flat timing lfc_top_flat_13,
+the whole-die DRC lfc_top_drc_8 and the target script's run on them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.6 ps at SS, hold +8.2 ps at FF | lfc_bank_signoff_16 | met |
-| Top timing with the bank's views, both modes | >= 0 | setup +18.4 ps at SS, +129.1 ps at TT, +186.2 ps at FF; hold +4.1 ps at FF, +21.1 ps at TT, +36.2 ps at SS | lfc_top_signoff_16 | met |
-| Flat timing across both levels, both modes, SS and FF | >= 0 | setup +20.0 ps at SS in the functional mode, +5,451.3 ps at SS in shift, +199.7 ps at FF; hold +36.2 ps at SS and +4.0 ps at FF | lfc_top_flat_12 | met |
-| Hold on partition-to-top paths, both modes | >= 0 | +37.1 ps | lfc_top_flat_12, target script | met |
-| Partition budgets in all four placements | every port | 0 of 5,624 (func) and 0 of 5,752 (shift) missed at SS and FF; least margin on a maximum budget 39.3 ps (`sq_*`), 44.4 ps on `out_*`; on a minimum budget 14.7 ps | lfc_top_flat_12 | met |
+| Bank timing, SS 0.63 V 100 C and FF, 5% OCV, both modes | >= 0 | setup +6.6 ps at SS, hold +8.2 ps at FF | lfc_bank_signoff_17 | met |
+| Top timing with the bank's views, both modes | >= 0 | setup +18.4 ps at SS, +129.1 ps at TT, +186.2 ps at FF; hold +4.1 ps at FF, +21.1 ps at TT, +36.2 ps at SS | lfc_top_signoff_17 | met |
+| Flat timing across both levels, both modes, SS and FF | >= 0 | setup +20.0 ps at SS in the functional mode, +5,451.3 ps at SS in shift, +199.7 ps at FF; hold +36.2 ps at SS and +4.0 ps at FF | lfc_top_flat_13 | met |
+| Hold on partition-to-top paths, both modes | >= 0 | +37.1 ps | lfc_top_flat_13, target script | met |
+| Partition budgets in all four placements | every port | 0 of 5,624 (func) and 0 of 5,752 (shift) missed at SS and FF; least margin on a maximum budget 39.3 ps (`sq_*`), 44.4 ps on `out_*`; on a minimum budget 13.6 ps (`u_bank3/out_beat` at FF) | lfc_top_flat_13 | met |
 | H-tree tap arrivals, SS and FF | within 15 ps | 5.7 ps and 5.2 ps | target script, H-tree report of `make handoff` | met |
-| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.9 ps | lfc_top_flat_12, target script | met |
-| Skew across both levels | <= 100 ps | 79.0 ps at SS, 62.4 ps at FF | lfc_top_flat_12, target script | met |
+| Insertion, clock pin to any flop or macro, SS | <= 590 ps | 408.9 ps | lfc_top_flat_13, target script | met |
+| Skew across both levels | <= 100 ps | 79.0 ps at SS, 62.4 ps at FF | lfc_top_flat_13, target script | met |
 | Hold buffers, share of cell area | < 8% at each level | bank 6.62%, top 6.36% | target script | met |
 | SLVT share of cells | <= 32% | bank 2.3%, top 9.0%, all 5.8% | target script | met |
 | Partition utilization | 54% | 56.1% | target script | met, within the check's 3 points |
-| Outline | bank <= 9,100 um2, top <= 62,000 um2 | bank 9,019.3 um2 (90.8 x 99.4 um), top 61,784.4 um2 (242.4 x 254.9 um) | lfc_bank_signoff_16, lfc_top_signoff_16 | met |
+| Outline | bank <= 9,100 um2, top <= 62,000 um2 | bank 9,019.3 um2 (90.8 x 99.4 um), top 61,784.4 um2 (242.4 x 254.9 um) | lfc_bank_signoff_17, lfc_top_signoff_17 | met |
 | Plain channels | <= 12 um | 10.82 um | target script | met |
-| Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_16 | met |
-| Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_16, target script | met |
-| Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_16, lfc_top_signoff_16 | met |
-| DRC | no class beyond a stock block's | none at either level on the windows that sign-off draws (130 of the top's 650); over all 169 tiles of the top's own GDS, none of the design's own, beside 634 markers of the register file abstract's own pins | lfc_bank_signoff_16, lfc_top_signoff_16; lfc_top_drc_7 | met; sign-off's own whole-die check open (`drc.whole_layout`) |
-| Slew, capacitance, fanout | Liberty's | no pin over; worst top slew 295.4 ps at SS against 320 ps | lfc_bank_signoff_16, lfc_top_signoff_16 | met |
-| Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_16 | met |
-| Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_16 | met |
-| Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_16 | met |
+| Static IR drop, bank share | <= 0.5% | 0.41% on VDD, 0.32% on VSS | lfc_bank_signoff_17 | met |
+| Static IR drop, top share and the sum | <= 2.0%, sum <= 2.5% | top 1.89% on VDD and 1.97% on VSS; sums 2.297% and 2.287% | lfc_top_signoff_17, target script | met |
+| Routing and LVS | clean | both levels 0 router violations, 0 shorts and 0 opens | lfc_bank_signoff_17, lfc_top_signoff_17 | met |
+| DRC | no class beyond a stock block's | none at either level on the windows that sign-off draws (130 of the top's 650); over all 169 tiles of the top's own GDS, none of the design's own, beside 634 markers of the register file abstract's own pins | lfc_bank_signoff_17, lfc_top_signoff_17; lfc_top_drc_8 | met; sign-off's own whole-die check open (`drc.whole_layout`) |
+| Slew, capacitance, fanout | Liberty's | no pin over; worst top slew 295.4 ps at SS against 320 ps | lfc_bank_signoff_17, lfc_top_signoff_17 | met |
+| Push and delivery rate, sustained workload | >= 2.0 lines/cycle each way | 2.000 and 2.000 | bench, lfc_top_signoff_17 | met |
+| Forward latency | <= 16 cycles | 10 in the workload, 16 worst in four-way collisions | bench runs workload and collide, lfc_top_signoff_17 | met |
+| Snoop response latency | <= 7 cycles | 7 worst over every run | bench, lfc_top_signoff_17 | met |
 | Cells | about 115,000 as placed | 134,726 (top 70,386, banks 4 x 16,085); synthesis 38,605 and 12,418 | target script | met within the check's 20% |
 | SRAM macros | 38 | 38 | target script | met |
-| Coverage and mutants | 90% of lines and branches; the sign-off's mutant bars | 100%; mutants killed 90.0% and 95.0% at the top, 93.3% and 90.0% at the bank, with the survivors listed below | lfc_top_signoff_16, lfc_bank_signoff_16 | met |
-| `clC_dlv_ready` paths (review finding R1), SS | >= 0 | +20.5, +32.3, +28.8 and +29.8 ps | lfc_top_ready_3 (`make ready-paths` on the layout of commit 2fc5484, before the threshold swaps; not run on release 1.2's) | met on that layout |
+| Coverage and mutants | 90% of lines and branches; the sign-off's mutant bars | 100%; mutants killed 90.0% and 95.0% at the top, 93.3% and 90.0% at the bank, with the survivors listed below | lfc_top_signoff_17, lfc_bank_signoff_17 | met |
+| `clC_dlv_ready` paths (review finding R1), SS | >= 0 | +20.5, +32.3, +28.8 and +29.8 ps | lfc_top_ready_3 (`make ready-paths` on the layout of commit 2fc5484, before the threshold swaps; not run on release 1.2's or 1.3's) | met on that layout |
 
-"The target script" is release 1.2's run of `make targets` on these runs,
+"The target script" is release 1.3's run of `make targets` on these runs,
 and the H-tree report is the one its `make handoff` wrote.
 
 Timing through the register files rests on their typical-only views, so those
@@ -134,16 +149,18 @@ Closed: the specification, interface, integration and review documents; the
 two protocol models; the RTL of both levels at full size; the self-checking
 testbench; both levels' layouts from RTL to GDS in one clean-checkout run,
 each with SIGNOFF PASS, with every own check passing in that run (release
-1.2, f9bb8b0, `runs/release_4.rst`): every partition budget in all four
-placements, the whole-die DRC on the run's own GDS, the top's floorplan,
-power grid, scan, H-tree and clock trees with every clock target; its
+1.3, f8e6391, `runs/release_5.rst`): the scan shift of every chain of both
+levels' final databases, every partition budget in all four placements,
+the whole-die DRC on the run's own GDS, the top's floorplan, power grid,
+scan, H-tree and clock trees with every clock target; its
 routing with no router violation, LVS clean, timing met at SS, TT and FF in
 both modes, slew within the limit (295.4 ps at worst against 320 ps), and
 static drop within its 2.0% share; flat setup and hold at SS and FF in both
 modes; the hand-off views with the H-tree's tap and insertion report, built
 by `make handoff`; the routed timing of review finding R1 (on the layout of
-commit 2fc5484, before the threshold swaps); both levels' `--release` runs
-(lfc_bank_release_4, lfc_top_release_4); CI, green in a fresh clone with an empty HOME (see
+commit 2fc5484, before the threshold swaps); both levels' `--release` runs on
+release 1.2's build (lfc_bank_release_4, lfc_top_release_4), whose route
+release 1.3 rebuilt byte for byte; CI, green in a fresh clone with an empty HOME (see
 below).
 
 Open, each in `signoff/pending` with its figure:
@@ -153,8 +170,8 @@ Open, each in `signoff/pending` with its figure:
   the rest, `make drc-whole`, a step of `make signoff`, runs the flow's deck
   over every 20 um tile of the die (`runs/lfc_top_drc_4.rst`,
   `runs/lfc_top_drc_5.rst`) and judges each marker inside a register file
-  against the same macro's LEF pins drawn alone. On release 1.2's own top
-  GDS it passes (lfc_top_drc_7): 634 markers are the register file
+  against the same macro's LEF pins drawn alone. On release 1.3's own top
+  GDS it passes (lfc_top_drc_8): 634 markers are the register file
   abstract's own pins and none is the design's own; it fails on an M4 wire
   injected beside a register file pin (lfc_top_drc_5).
 - `top.placement_buffers`: global placement's timing mode keeps about 12,500
@@ -168,7 +185,12 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses outside `signoff/pending`: the ECO round's budget view reads
 stricter than the flat check, and after the threshold swaps one end stays
 3.1 ps over it while the flat check meets every budget by 39.3 ps at least;
-the ECO route takes about 2,300 s with no time bound; and the first release
+the ECO route takes about 2,300 s with no time bound; the scan shift
+simulates the netlist that its trace writes from each final database, not
+the hand-off file `final.v` itself (the two were compared once, on a build
+of release 1.3's flow, and differ only in comment lines), and it runs
+without delays, so it checks the links, not the shift timing, which
+sign-off's shift mode judges; and the first release
 1.2 run's own top sign-off was killed for want of memory by runs started
 beside it, so `make signoff` should run alone.
 
@@ -219,5 +241,5 @@ every partition port to its budget (`runs/lfc_top_eco_26.rst`).
 - `doc/integration.rst`: the integrator's guide
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `model/README.rst`: the protocol models and their results
-- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0, `runs/release_2.rst` for release 1.1 and `runs/release_3.rst` for the first, failed run of release 1.2's flow and `runs/release_4.rst` for release 1.2
+- `runs/`: the run table (`runs/runs.csv`), the run records, `runs/release_1.rst` for release 1.0, `runs/release_2.rst` for release 1.1 and `runs/release_3.rst` for the first, failed run of release 1.2's flow, `runs/release_4.rst` for release 1.2 and `runs/release_5.rst` for release 1.3
 - `tools/README.rst`: the tools, their versions and the step each one runs
