@@ -212,7 +212,7 @@ to `build/`, which may be a link to a scratch disk.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
 what it needs first. A run in a fresh clone with an empty HOME passed its 12 steps in
-605 s at commit 23b805e (run ci_16), whose flow is that of release 1.2.
+654 s at commit f8e6391 (run ci_17), release 1.3's flow.
 
 | Command | What it does |
 |---|---|
