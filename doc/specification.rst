@@ -516,8 +516,9 @@ cycle-level sequence is given in the interface document.
 Scan uses eight chains in each partition and sixteen in the top, stitched by
 location, 48 in all. A bank holds 3,740 flops (the match table with 2,432,
 the input, read and output registers with about 1,300), and its chains
-hold 467 or 468 flops each (run lfc_bank_place_1), so a load at 100 MHz
-takes 4.7 us. The top's chains are expected to be of similar length. The clock gates
+hold 467 or 468 flops each, and the top's own chains 748 or 749, so a load
+of the longest chain at 100 MHz takes 7.49 us (final databases of release
+1.3, ``runs/release_5.rst``). The clock gates
 are ICG cells behind ``lfc_clock_gate``, with the test enable on
 ``scan_en``. ``scan_en`` is not registered at the pins. It is buffered to
 every scan enable and clock-gate test pin, and is set as a constant at the
