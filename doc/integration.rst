@@ -16,8 +16,8 @@ every check of the project's own passed in the same run, the scan shift of
 both levels' final databases, the partition budgets in all four placements
 and the whole-die DRC included (``runs/release_5.rst``). Its layout is
 release 1.2's (commit f9bb8b0), whose route it rebuilt byte for byte, and
-the release bars passed on release 1.2's build (lfc_bank_release_4 and
-lfc_top_release_4). The items still open are listed under `Open items`_.
+the release bars passed on its own build (lfc_bank_release_5 and
+lfc_top_release_5). The items still open are listed under `Open items`_.
 The clock and hand-off figures below were written by release 1.1's run at
 commit ef2e290 and are named as such; release 1.3's run gave the same clock
 figures in its flat timing (insertion 408.9 ps and skew 79.0 ps at SS,

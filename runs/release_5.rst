@@ -176,13 +176,19 @@ nine cores, judged against the markers of the run's own top sign-off::
 
     drc_whole: 169 tiles, 0 failed, 435365 markers, 634 of the black boxes' own pins, 0 in 0 rules of the design's own (0 inside black boxes), 2 s
 
+Release bars
+------------
+
+After the run, ``signoff run --release`` ran on the run's own build of each
+level, with output folders of their own, side by side at ten jobs (top) and
+four (bank), and nothing else on the machine::
+
+    lfc_bank_release_5, 822 s:   SIGNOFF PASS lfc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    lfc_top_release_5, 4,376 s:  SIGNOFF PASS lfc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 What was not run or is open
 ---------------------------
 
-* ``signoff run --release`` was not run on release 1.3's build. It passed on
-  release 1.2's (lfc_bank_release_4, lfc_top_release_4), whose route is the
-  same file; release 1.2's ECO DEF was not kept, so it was not compared with
-  this run's.
 * ``make ready-paths``, ``make model`` and ``make bench-entries32`` were not
   run again: the RTL is that of commit 2fc5484, where they passed
   (``runs/release_3.rst``).

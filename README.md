@@ -45,10 +45,8 @@ bank's final netlist in each partition) with the probe that cuts one link,
 flat timing of both levels with setup, hold and every partition budget met
 in all four placements, both modes, at SS and FF (lfc_top_flat_13), the 18
 targets of `make targets`, and the whole-die DRC on the run's own top GDS
-(lfc_top_drc_8). `signoff run --release` was not run on release 1.3's
-build; it passed on release 1.2's (lfc_bank_release_4, 28 checks;
-lfc_top_release_4, 29 checks), whose route release 1.3 rebuilt byte for
-byte.
+(lfc_top_drc_8). `signoff run --release` passed on the run's own build at
+both levels (lfc_bank_release_5, 28 checks; lfc_top_release_5, 29 checks).
 
 Open, each in `signoff/pending` with its figures: sign-off's own DRC checks
 a sample of 130 of the top's 650 windows, and the project's whole-die run
@@ -159,8 +157,7 @@ static drop within its 2.0% share; flat setup and hold at SS and FF in both
 modes; the hand-off views with the H-tree's tap and insertion report, built
 by `make handoff`; the routed timing of review finding R1 (on the layout of
 commit 2fc5484, before the threshold swaps); both levels' `--release` runs on
-release 1.2's build (lfc_bank_release_4, lfc_top_release_4), whose route
-release 1.3 rebuilt byte for byte; CI, green in a fresh clone with an empty HOME (see
+release 1.3's build (lfc_bank_release_5, lfc_top_release_5); CI, green in a fresh clone with an empty HOME (see
 below).
 
 Open, each in `signoff/pending` with its figure:
