@@ -41,7 +41,11 @@ SIGNOFF PASS at both levels (`lfc_bank` with 27 checks in
 lfc_bank_signoff_17, `lfc_top` with 28 in lfc_top_signoff_17), and passed
 every own check of the project in the same run: the scan shift of every
 chain of both levels' final databases (the bank's 8, the top's 48 with the
-bank's final netlist in each partition) with the probe that cuts one link,
+bank's final netlist in each partition) with the probe that cuts one link
+(chains `8b` to `8b+7` of partition `u_bankb` hold 467 or 468 flops, the
+467-flop ones inverting; the top's own chains 32 to 47 hold 748 or 749, the
+749-flop ones inverting; 26,938 scan flops in all; the table is in the
+integration guide, Scan),
 flat timing of both levels with setup, hold and every partition budget met
 in all four placements, both modes, at SS and FF (lfc_top_flat_13), the 18
 targets of `make targets`, and the whole-die DRC on the run's own top GDS
