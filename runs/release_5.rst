@@ -102,7 +102,9 @@ input of the first scan flop by name in a copy of each final database::
 
 The shift of each cut netlist ran against the good chain table, so it
 shows that the simulation fails on a broken chain by itself, apart from
-the trace. On a build of the same flow in the working tree (four threads),
+the trace. Before the run, the same two shifts and the probe passed on a
+build of the same flow in the working tree at four threads (lfc_top_scan_1),
+which showed that no flow stage needed mending. On that build,
 the netlists that the trace wrote from the two final databases were
 compared with the hand-off netlists ``final.v`` of both levels and differ
 only in their comment lines.
